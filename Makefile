@@ -63,13 +63,13 @@ endef
 $(eval $(call bank_stage,floorplan,$(BANK_BUILD)/1_synth.v constraints/mgr_bank_func.sdc,flow/scripts/bank_pins.tcl,2_1_floorplan))
 $(eval $(call bank_stage,scan,$(BANK_BUILD)/2_1_floorplan.odb,,2_2_scan))
 $(eval $(call bank_stage,pdn,$(BANK_BUILD)/2_2_scan.odb,,2_3_pdn))
-$(eval $(call bank_stage,place_global,$(BANK_BUILD)/2_3_pdn.odb,flow/scripts/bank_stitch.tcl,3_1_place_gp))
+$(eval $(call bank_stage,place_global,$(BANK_BUILD)/2_3_pdn.odb,,3_1_place_gp))
 $(eval $(call bank_stage,place_detail,$(BANK_BUILD)/3_1_place_gp.odb,,3_2_place))
 
-$(eval $(call bank_stage,cts,$(BANK_BUILD)/3_2_place.odb constraints/mgr_bank_func.sdc,,4_1_cts))
+$(eval $(call bank_stage,cts,$(BANK_BUILD)/3_2_place.odb constraints/mgr_bank_func.sdc,flow/scripts/bank_stitch.tcl,4_1_cts))
 $(eval $(call bank_stage,route,$(BANK_BUILD)/4_1_cts.odb,flow/scripts/bank_images.tcl,5_2_route))
 $(eval $(call bank_stage,finish,$(BANK_BUILD)/5_2_route.odb,flow/scripts/bank_images.tcl,6_final))
-$(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v: $(BANK_BUILD)/6_final.odb
+$(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v $(BANK_BUILD)/6_final.spef: $(BANK_BUILD)/6_final.odb
 # the route and finish stages draw their pictures without a display
 $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/6_final.odb: export QT_QPA_PLATFORM = offscreen
 
@@ -141,8 +141,8 @@ $(TOP_NETLIST): $(TOP_WORK)/1_synth.odb
 test: test-function test-bank-early test-top-early test-floorplan
 
 test-function:
-	$(SIGNOFF) signoff/mgr_bank.toml --only lock,design,bench,mutants
-	$(SIGNOFF) signoff/mgr_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) signoff/mgr_bank.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) signoff/mgr_top.toml --only lock,design,bench,coverage,mutants
 
 test-bank-early: $(BANK_BUILD)/3_1_place_gp.odb
 	$(SIGNOFF) signoff/mgr_bank.toml --early $<
@@ -155,11 +155,48 @@ test-floorplan: $(BANK_BUILD)/3_1_place_gp.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_slvt.tcl
 
 # full sign-off
-.PHONY: floorplan-check
-floorplan-check: $(BANK_BUILD)/3_2_place.odb $(TOP_WORK)/4_place.odb
-	CHECK_DB=$(BANK_BUILD)/3_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_DB=$(TOP_WORK)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Every level is rebuilt to GDS, the command judges each level, and the project's own checks cover
+# what it does not measure. The checks all run, so one miss does not hide the others.
+BANK_FINAL = $(BANK_BUILD)/6_final
+TOP_FINAL = $(TOP_WORK)/6_final
+CHECKS = build/checks
+.PHONY: signoff signoff-bank signoff-top checks check-floorplan check-slvt check-scan check-reset check-flat \
+	check-clock-levels check-latency
+signoff:
+	$(MAKE) -k signoff-bank signoff-top checks
 
-signoff: floorplan-check $(BANK_VIEW_FILES) $(TOP_NETLIST)
-	$(SIGNOFF) signoff/mgr_bank.toml
-	$(SIGNOFF) signoff/mgr_top.toml
+signoff-bank: bank-final bank-views
+	$(SIGNOFF) signoff/mgr_bank.toml --out build/signoff/mgr_bank
+
+signoff-top: top-final top-views signoff/mgr_top.power.toml
+	$(SIGNOFF) signoff/mgr_top.toml --out build/signoff/mgr_top
+
+checks: check-floorplan check-slvt check-scan check-reset check-flat check-clock-levels check-latency
+
+check-floorplan: $(BANK_FINAL).odb $(TOP_FINAL).odb
+	CHECK_DB=$(BANK_FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(TOP_FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-slvt: $(BANK_FINAL).odb $(TOP_FINAL).odb
+	CHECK_DB=$(BANK_FINAL).odb $(OPENROAD) scripts/check_slvt.tcl
+	CHECK_DB=$(TOP_FINAL).odb $(OPENROAD) scripts/check_slvt.tcl
+
+check-scan: $(BANK_FINAL).v $(TOP_FINAL).v
+	python3 scripts/scan_shift_sim.py --top mgr_bank --netlist $(BANK_FINAL).v --out $(CHECKS)/scan_shift/mgr_bank
+	python3 scripts/scan_shift_sim.py --top mgr_top --netlist $(TOP_FINAL).v --netlist $(BANK_FINAL).v \
+		--out $(CHECKS)/scan_shift/mgr_top
+
+check-reset: $(BANK_FINAL).v $(TOP_FINAL).v
+	python3 scripts/reset_sim.py --top mgr_bank --netlist $(BANK_FINAL).v --out $(CHECKS)/reset_sim/mgr_bank
+	python3 scripts/reset_sim.py --top mgr_top --netlist $(TOP_FINAL).v --netlist $(BANK_FINAL).v \
+		--out $(CHECKS)/reset_sim/mgr_top
+
+check-flat: $(BANK_FINAL).v $(TOP_FINAL).v $(TOP_FINAL).spef
+	python3 scripts/flat_timing.py --out $(CHECKS)/flat_timing
+
+check-clock-levels: $(BANK_FINAL).v $(TOP_FINAL).v $(TOP_FINAL).spef
+	python3 scripts/flat_timing.py --clock-levels --out $(CHECKS)/clock_levels
+
+# The per-bank latency figures come from the bench run of the top's sign-off.
+check-latency:
+	python3 scripts/check_latency.py build/signoff/mgr_top

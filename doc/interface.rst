@@ -627,7 +627,7 @@ clock gates' test enables and the scan flops directly.
    * - ``cpy_handle``, ``cpy_last``, ``cpy_drop``, ``cpy_count``
      - out
      - 16, 1, 1, 8
-     - as on the top's descriptor
+     - as on the top's descriptor; ``cpy_last`` and ``cpy_drop`` are 0 while ``cpy_valid`` is low
    * - ``cpy_credit``
      - in
      - 1

@@ -154,8 +154,8 @@ always @(posedge clk) begin
     cpy_slid <= {16{keep}} & slid;
     cpy_vcrc <= {16{keep}} & vcrc;
     cpy_handle <= copy_handle;
-    cpy_last <= copy_last;
-    cpy_drop <= copy_drop;
+    cpy_last <= copy_valid & copy_last;
+    cpy_drop <= copy_valid & copy_drop;
     cpy_count <= copy_count;
 end
 

@@ -210,6 +210,19 @@ if {$placed} {
         return $nets
     }
 
+    # Chains are stitched once the clock tree is built, so a database without a tree has none yet.
+    set tree 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} {
+            set tree 1
+            break
+        }
+    }
+    if {!$tree} {
+        puts "skip  scan chains: stitched after the clock tree, so checked on the tree database"
+        return
+    }
+
     set core_flops {}
     foreach cell [all_registers -clock core_clk -cells] {
         dict set core_flops [sta::sta_to_db_inst $cell] 1

@@ -1,4 +1,4 @@
-include = "signoff/mgr_top.limits.toml"
+include = ["signoff/mgr_top.limits.toml", "signoff/mgr_top.power.toml"]
 design = "design.json"
 
 [files]

@@ -60,9 +60,9 @@ set scan_chains_core 4
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_route_layers M4-M6
-set hold_margin 5
-# Hold repair after the tree needs about 6,000 buffers, most of them on scan paths between clock
-# branches, which is more than the default cap of 20% allows.
+set hold_margin 8
+# Hold repair after the tree needs about 1,300 buffers, most of them on shift hops between leaves and on
+# the memory inputs, which is more than the default cap of 20% allows.
 set hold_buffer_percent 50
 
 # routing

@@ -29,13 +29,13 @@ puts "clock tree: [llength $memory_clocks] memory clock pins held off the tree"
 
 # tree
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # memory clock buffers
 # The memories' clock is ungated, so only leaves that reach core_clk through buffers alone will serve.
 # Those lie away from the memories, so each memory pin gets a buffer of its own beside it, fed from the
-# net that feeds the nearest such leaf. Hung straight on a distant leaf, the memories were clocked about
-# 280 ps after the registers.
+# net two levels above the nearest such leaf. Hung straight on a distant leaf, the memories were clocked
+# about 280 ps after the registers, and one level above it still about 60 ps after.
 set leaves {}
 foreach cell [all_registers -clock core_clk -cells] {
     set leaf [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
@@ -66,6 +66,10 @@ foreach iterm $memory_clocks {
         }
     }
     set feed [[$best findITerm A] getNet]
+    set upstream [$feed getFirstOutput]
+    if {$upstream ne "NULL" && [string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+        set feed [[[$upstream getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$index]
     set net [odb::dbNet_create $block clknet_memory_$index]
     $net setSigType CLOCK
@@ -87,6 +91,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $bank_sdc
 free_scan_enable
+estimate_parasitics -placement
+source flow/scripts/bank_stitch.tcl
+estimate_parasitics -placement
+
+# port buffers
+# Every switching port gets a buffer of its own, the scan ports too once their chains are stitched.
+buffer_ports
+
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

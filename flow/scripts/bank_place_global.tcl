@@ -59,8 +59,6 @@ foreach register $hinted {
     $register setPlacementStatus PLACED
 }
 
-source flow/scripts/bank_stitch.tcl
-
 repair_tie_fanout -separation 1.0 [tie_pin TIELOx1_ASAP7_75t_L L]
 repair_tie_fanout -separation 1.0 [tie_pin TIEHIx1_ASAP7_75t_L H]
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # scan flop swap
 # scan_replace fails on this kit, so each DFFHQN is replaced by the SDFH of its drive and threshold in
-# odb, under the same name. scan_en drives SE at once, and SI is stitched after global placement.
+# odb, under the same name. scan_en drives SE at once, and SI is stitched once the clock tree is built.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {

@@ -1,14 +1,26 @@
 # scan chains
-# Chains 0 to 3 take the core_clk flops and chain 4 the ring_clk flops, so no chain changes clock. Each
-# clock's flops are ordered along a snake over 10 um columns of the placement and cut into equal chains.
-proc snake_order {flops} {
-    set keyed {}
+# Chains 0 to 3 take the core_clk flops and chain 4 the ring_clk flops, so no chain changes clock. The
+# chains are stitched once the tree is built. Flops that share a leaf of the tree follow each other, so
+# the shift hop between them sees no variation of the tree, and the leaves follow each other from the
+# latest clock arrival to the earliest, so each hop between leaves is launched no earlier than it is
+# captured. Without that, the hops between branches needed about 5,000 hold buffers.
+proc chain_order {flops} {
+    set leaves {}
     foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set column [expr {int($x / [ord::microns_to_dbu 10.0])}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+        dict lappend leaves [[$flop findITerm CLK] getNet] $flop
     }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set keyed {}
+    dict for {leaf members} $leaves {
+        set clock_pin [sta::find_pin [[lindex $members 0] getName]/CLK]
+        set located {}
+        foreach flop $members {
+            lassign [$flop getLocation] x y
+            lappend located [list $x $y $flop]
+        }
+        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $located]] {lindex $entry 2}]
+        lappend keyed [list [get_property $clock_pin arrival_max_rise] $ordered]
+    }
+    return [concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] {lindex $entry 1}]]
 }
 
 proc port_net {name} {
@@ -59,7 +71,7 @@ foreach clock {core_clk ring_clk} {
             lappend flops $inst
         }
     }
-    dict set db_flops $clock [snake_order $flops]
+    dict set db_flops $clock [chain_order $flops]
 }
 
 # chain lengths differ by one flop at most

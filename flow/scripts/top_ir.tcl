@@ -19,8 +19,9 @@ set_power_activity -input_port ring_clk -activity 2.0
 estimate_parasitics -placement
 report_power -corner slow > $::env(TOP_WORK)/reports/4_place_power.rpt
 
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0.0}] -corner slow
   analyze_power_grid -net $net -corner slow -vsrc $::env(TOP_WORK)/$net.vsrc \
     -voltage_file $::env(TOP_WORK)/reports/4_place_$net.voltage.csv
 }

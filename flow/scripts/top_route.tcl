@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] top_load.tcl]
+set ::clock_tree_built 1
+load_top $::env(TOP_WORK)/5_cts.odb
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# global route
+# Without -allow_congestion an overflow stops the stage here, ahead of detailed routing.
+set reports $::env(TOP_WORK)/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -verbose -congestion_report_file $reports/6_grt_congestion.rpt
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_timing.rpt
+check_placement -verbose
+check_antennas -report_file $reports/6_grt_antennas.rpt
+
+# routed timing in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_top 6_grt
+set report $reports/6_grt.rpt
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded -digits 1 >> $report
+
+# pictures
+set ::images [file join [file dirname [info script]] top_images.tcl]
+gui::show "source $::images" false
+
+global_connect
+save_top 6_grt
+
+# detailed route
+detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $::env(TOP_WORK)/maze.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/6_route_antennas.rpt
+report_design_area
+
+save_top 6_route
