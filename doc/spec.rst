@@ -347,6 +347,13 @@ flop has only an inverted output, so a chain inverts at each cell.
 A chain never mixes clocks without a lockup latch (``DLLx1``) and never ends on a
 synchronizer's first stage. The reset synchronizers are off the chains.
 
+The chains are stitched once the clock tree is built. Flops on one leaf of the tree follow
+each other, so a shift hop between them sees no variation of the tree. In the bank the
+leaves follow each other from the latest clock arrival to the earliest, so no hop between
+leaves is launched earlier than it is captured. At the top the leaves follow a snake over
+20 um columns from west to east, and the eight shares end near the bank columns they feed.
+The scan ports of both levels have a buffer at the pin.
+
 Floorplan
 ---------
 

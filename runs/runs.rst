@@ -119,6 +119,16 @@ records beside this file give each run's reports, cause and fix.
      - 
      - 195,369 um\ :sup:`2` with banks, 68%
      - ``top_place.rst``
+   * - top
+     - scan flops, ``6ea27f8``
+     - placement
+     - +0.2
+     - 0
+     - 
+     - 
+     - 
+     - 202,275 um\ :sup:`2` with banks, 69%
+     - ``top_place.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

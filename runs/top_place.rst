@@ -49,6 +49,18 @@ Synthesis: 46,228 cells and 11,682 flops besides the banks, 16.2% SLVT
      - 0.0
      - 0
      - 195,369 um\ :sup:`2` with banks, 68%
+   * - 4
+     - ``6ea27f8``, depth-6 bank (placed view)
+     - global placement
+     - -59.6
+     - -291.1
+     - 
+   * - 4
+     - ``6ea27f8``, depth-6 bank (placed view)
+     - placement with repair
+     - +0.2
+     - 0
+     - 202,275 um\ :sup:`2` with banks, 69%
 
 Run 2 failed on the ``link_state`` inputs, whose 518 ps budget leaves under 400 ps of the
 cycle inside the block. Each pin drove four column registers spread along the north
@@ -80,5 +92,19 @@ covered by a run. The placement density picture (``mgr_top_placed.png``, made by
 ``make -f flow/mgr_top/top.mk top-picture``) shows the spine's cells gathered east of
 column 2, where the descriptor buffers, the merge and the egress credits sit.
 
-Not run yet: the top's scan, clock tree, hold repair, a finished global route, detailed
-routing and IR drop; flat timing across both levels.
+Run 4 adds the scan swap (``top_scan.tcl``, sourced at the start of the placement stage):
+the 11,806 ``DFFHQNx1`` flops become ``SDFHx1`` under their own names, with ``scan_en`` on
+SE, and the four ``DFFASRHQNx1`` flops of the reset synchronizers stay as they are. The
+scan multiplexer costs 59.6 ps at global placement, which repair recovers, so the placed top
+meets the 941 ps clock at SS with scan flops, clock gates, 5% OCV and 28 ps of uncertainty,
+with ideal clocks and the placed bank's view::
+
+    scan: 11806 flops swapped
+    worst slack max 0.2
+    tns max 0.0
+
+The floorplan check passes on the placed database (bank orientation and rows, channels of
+10.03 to 10.08 um, a spine of 89.4 um, every pin on its edge), and SLVT is 8.2% of the top's
+cells (4,153 of 50,456). The run took 25 minutes on 4 threads. It was made with the placement
+script of ``6ea27f8`` before the ``global_connect`` ahead of its save was added, so the
+swapped flops join the supplies in the clock-tree stage instead.

@@ -1,5 +1,6 @@
 include = "signoff/mgr_bank.limits.toml"
 design = "designs/mgr_bank.json"
+patience = 2
 
 [files]
 synth = "build/mgr_bank/1_synth.v"
@@ -65,7 +66,7 @@ model = ["macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops before placement and stitched into chains once the clock tree is built"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,6 @@
 include = ["signoff/mgr_top.limits.toml", "signoff/mgr_top.power.toml"]
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/mgr_top/1_synth.v"
@@ -40,7 +41,7 @@ model = ["macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops before placement and stitched into chains once the clock tree is built"
 
 [[crossing]]
 scheme = "reset"

@@ -27,9 +27,9 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | bank cells | about 18,000 | 19,005 at `RQ_DEPTH` 6 | bank synthesis, a2a0f6d |
 | top cells | about 17,500 (plan 21,000) | 46,228 besides the banks | top synthesis, runs/top_place.rst, 6a39828 |
 | bank setup at SS, placed | WNS no worse than -47 ps | +43.1 ps, TNS 0, ideal clocks | runs/bank_place.rst, a2a0f6d |
-| top setup at SS, placed | WNS no worse than -47 ps | 0.0 ps, TNS 0 (ideal clocks, bank Liberty, top flops not yet scan flops) | runs/top_place.rst run 3, 6a39828 |
+| top setup at SS, placed | WNS no worse than -47 ps | +0.2 ps, TNS 0, with scan flops (ideal clocks, placed bank's Liberty) | runs/top_place.rst run 4, 6ea27f8 |
 | bank starting utilization | 52% | 52% (53% placed) | runs/bank_place.rst |
-| SLVT share | at most 25% at each level | bank 11.8%, top 8.4%, placed | scripts/check_slvt.tcl, runs/floorplan_check.rst, 6a39828 |
+| SLVT share | at most 25% at each level | bank 11.8%, top 8.2%, placed | scripts/check_slvt.tcl, runs/floorplan_check.rst (bank, 6a39828), runs/top_place.rst run 4 (top, 6ea27f8) |
 | channels between banks | at most 12 um | 10 um | runs/top_place.rst, 6a39828 |
 | die aspect | about 1.6:1, wide | 690.39 x 416.34 um (1.66:1) | runs/top_place.rst, 6a39828 |
 | everything else in the limits | SIGNOFF PASS at both levels | not signed off | signoff/pending |
