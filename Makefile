@@ -191,10 +191,10 @@ check-reset: $(BANK_FINAL).v $(TOP_FINAL).v
 	python3 scripts/reset_sim.py --top mgr_top --netlist $(TOP_FINAL).v --netlist $(BANK_FINAL).v \
 		--out $(CHECKS)/reset_sim/mgr_top
 
-check-flat: $(BANK_FINAL).v $(TOP_FINAL).v $(TOP_FINAL).spef
+check-flat: $(BANK_FINAL).v $(BANK_FINAL).spef $(TOP_FINAL).v $(TOP_FINAL).spef
 	python3 scripts/flat_timing.py --out $(CHECKS)/flat_timing
 
-check-clock-levels: $(BANK_FINAL).v $(TOP_FINAL).v $(TOP_FINAL).spef
+check-clock-levels: $(BANK_FINAL).v $(BANK_FINAL).spef $(TOP_FINAL).v $(TOP_FINAL).spef
 	python3 scripts/flat_timing.py --clock-levels --out $(CHECKS)/clock_levels
 
 # The per-bank latency figures come from the bench run of the top's sign-off.

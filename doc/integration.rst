@@ -9,7 +9,7 @@ behaviour are in :doc:`interface`.
 Views
 -----
 
-``make`` builds every view from the repository; nothing in ``build/`` is committed.
+``make signoff`` builds every view from the repository; nothing in ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +19,25 @@ Views
      - top
    * - synthesized netlist
      - ``build/mgr_bank/1_synth.v``
-     - ``build/mgr_top/orfs`` (ORFS synthesis, banks as blocks)
-   * - placed database
-     - ``build/mgr_bank/3_2_place.odb``
-     - ``build/mgr_top/4_place_global.odb``
+     - ``build/mgr_top/1_synth.v`` (banks as blocks)
+   * - routed database
+     - ``build/mgr_bank/6_final.odb``
+     - ``build/mgr_top/6_final.odb``
+   * - GDS
+     - ``build/mgr_bank/6_final.gds``
+     - ``build/mgr_top/6_final.gds``, with the bank's own stream merged
+   * - routed netlist
+     - ``build/mgr_bank/6_final.v``
+     - ``build/mgr_top/6_final.v``
+   * - SPEF
+     - ``build/mgr_bank/6_final.spef``
+     - ``build/mgr_top/6_final.spef``, banks excluded
    * - abstract LEF
      - ``build/mgr_bank/views/mgr_bank.lef``
-     - 
+     - ``build/mgr_top/views/mgr_top.lef``
    * - Liberty, one corner per file
      - ``build/mgr_bank/views/mgr_bank_{slow,typical,fast}.lib``
-     - 
+     - ``build/mgr_top/views/mgr_top_{slow,typical,fast}.lib``
    * - pin order
      - ``build/mgr_bank/pin_order.txt``
      - ``build/mgr_top/mgr_top.pins.tcl``
@@ -36,11 +45,9 @@ Views
      - ``constraints/mgr_bank_func.sdc``, ``constraints/mgr_bank_shift.sdc``
      - ``constraints/mgr_top_func.sdc``, ``constraints/mgr_top_shift.sdc``
 
-The flow ends at placement for now. GDS, the routed netlists, SPEF and the top's own LEF and
-Liberty come with the clock trees and routing, and are listed as open items in
-``signoff/pending``. The bank's Liberty views are written from the placed database with
-ideal clocks, so they carry no insertion delay yet, and are estimates, since the fakeram
-timing is typical only.
+The memories have no layout in the kit, so their cells are empty in both streams. Timing
+through them rests on the fakeram's typical-only model, and every figure that depends on
+it is an estimate.
 
 Each Liberty corner is written in a session of its own from a copy of the SDC without a
 driving cell, because a session with several corners gives every view the slow

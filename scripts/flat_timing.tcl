@@ -1,0 +1,268 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corner $::env(FLAT_CORNER)
+set started [clock seconds]
+
+proc fail {message} {
+    puts "flat fail $message"
+    exit 1
+}
+
+# tracing through buffers
+proc flat_net_pins {pin} {
+    set pins {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_leaf] || [$other is_top_level_port]} {
+            lappend pins $other
+        }
+    }
+    $connected finish
+    return $pins
+}
+
+proc repeater_pin {instance direction} {
+    if {![get_property $instance is_buffer] && ![get_property $instance is_inverter]} {
+        return ""
+    }
+    set pins [$instance pin_iterator]
+    set found ""
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![$pin is_pwr_gnd] && [get_property $pin direction] eq $direction} {
+            set found $pin
+        }
+    }
+    $pins finish
+    return $found
+}
+
+# liberty
+# The platform's suppressions are written for openroad, so its command is mapped onto the one in sta.
+proc suppress_message {tool id} {
+    suppress_msg $id
+}
+source $root/flow/mgr_bank/settings.tcl
+source $root/flow/scripts/bank_load.tcl
+read_bank_liberty $corner
+
+# netlists
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_BANK_NETLIST)
+link_design mgr_top
+
+set banks [get_cells -quiet -filter "ref_name == mgr_bank" *]
+if {![llength $banks]} {
+    fail "$::env(FLAT_TOP_NETLIST) has no mgr_bank instance"
+}
+foreach bank $banks {
+    if {![get_property $bank is_hierarchical]} {
+        fail "[get_full_name $bank] is left a black box, since $::env(FLAT_BANK_NETLIST) has no module mgr_bank"
+    }
+}
+puts "flat banks [llength $banks]"
+
+# black boxes
+# Taps, fill and decap have no timing view and carry no signal, so they may stay black boxes.
+set black_boxes {}
+set leaves [sta::leaf_instance_iterator]
+while {[$leaves has_next]} {
+    set instance [$leaves next]
+    if {[$instance liberty_cell] eq "NULL"} {
+        set cell [get_property $instance ref_name]
+        if {![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+            dict incr black_boxes $cell
+        }
+    }
+}
+$leaves finish
+if {[dict size $black_boxes]} {
+    fail "cells without a timing view: $black_boxes"
+}
+
+# parasitics
+set unannotated {}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach bank $banks {
+        read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
+    }
+    sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> driver]} {
+            lappend unannotated $driver
+        }
+    }
+    # The extraction may leave out a port's own wire and the unconnected outputs of the tree's dummy loads.
+    set ports {}
+    set missing {}
+    foreach driver $unannotated {
+        if {[string first / $driver] < 0} {
+            lappend ports $driver
+            continue
+        }
+        set loads 0
+        set connected [[get_pins $driver] connected_pin_iterator]
+        while {[$connected has_next]} {
+            incr loads [[$connected next] is_load]
+        }
+        $connected finish
+        if {$loads} {
+            lappend missing $driver
+        }
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] driven nets without parasitics, among them the one of [lindex $missing 0]"
+    }
+    set unannotated $ports
+    puts "flat unannotated_ports [llength $ports]"
+} else {
+    puts "flat no_parasitics"
+}
+
+# clock tree
+# A register clock net far above a tree's leaf fanout means no tree was built there.
+set leaf_limit 64
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict incr sinks [get_full_name [[$pin net] highest_connected_net]]
+}
+set largest_leaf 0
+set largest_net ""
+dict for {net count} $sinks {
+    if {$count > $largest_leaf} {
+        set largest_leaf $count
+        set largest_net $net
+    }
+}
+if {![dict size $sinks]} {
+    fail "no register clock pins"
+}
+set tree_built [expr {$largest_leaf <= $leaf_limit}]
+puts "flat largest_leaf $largest_leaf $largest_net"
+
+if {[info exists clock_levels]} {
+    return
+}
+
+# constraints
+set ideal $::env(FLAT_IDEAL_CLOCKS)
+if {!$ideal && !$tree_built} {
+    fail "no clock tree, since the net $largest_net drives $largest_leaf register clock pins"
+}
+set ::clock_tree_built [expr {!$ideal}]
+read_sdc $::env(FLAT_SDC)
+
+# bank exceptions
+# The top's constraints see each bank through its timing view, so the bank's own memory derate and
+# clock crossing exceptions are taken from the bank's constraints of the same mode.
+set core_period 941
+set bank_sdc [open [string map {mgr_top_ mgr_bank_} $::env(FLAT_SDC)]]
+foreach line [split [read $bank_sdc] \n] {
+    if {[regexp {^set_timing_derate .*get_lib_cells} $line] || [regexp {^set_(max_delay|false_path) .*-from \[get_clocks} $line]} {
+        eval $line
+    }
+}
+close $bank_sdc
+
+# shift mode
+# With scan_en held at 1, sta keeps only the clock gates' conditional CLK to GCLK arc, which the
+# platform's liberty gives the falling edge alone, so every gated register would lose its clock. The
+# registers' scan enables are held at 1 in place of the port, and scan_en, which is static, is not timed.
+if {$::env(FLAT_MODE) eq "shift"} {
+    set scan_enables {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+            lappend scan_enables $pin
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+    set_false_path -from [get_ports scan_en]
+}
+
+# setup checks
+sta::with_output_to_variable text {check_setup -no_clock -multiple_clock -loops}
+if {[string trim $text] ne ""} {
+    fail [join [split [string trim $text] "\n"] " "]
+}
+
+# unconstrained endpoints
+# The pins that scan_en reaches through buffers alone are static, so they may stay unconstrained.
+set static {}
+set loads [flat_net_pins [sta::get_port_pin_error port [get_ports scan_en]]]
+while {[llength $loads]} {
+    set loads [lassign $loads pin]
+    if {![$pin is_load]} {
+        continue
+    }
+    set output [expr {[$pin is_top_level_port] ? "" : [repeater_pin [$pin instance] output]}]
+    if {$output eq ""} {
+        dict set static [get_full_name $pin] 1
+    } else {
+        lappend loads {*}[flat_net_pins $output]
+    }
+}
+sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> endpoint] && ![dict exists $static $endpoint]} {
+        lappend unconstrained $endpoint
+    }
+}
+if {[llength $unconstrained]} {
+    fail "[llength $unconstrained] unconstrained endpoints, among them [lrange $unconstrained 0 2]"
+}
+puts "flat scan_en_loads [dict size $static]"
+
+# worst ends
+proc worst_end {args} {
+    set ends [find_timing_paths -sort_by_slack -group_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [format %.1f [get_property $end slack]] [get_full_name [get_property $end endpoint]]]
+}
+
+set setup [worst_end -path_delay max]
+set hold [worst_end -path_delay min]
+if {![llength $setup] || ![llength $hold]} {
+    fail "no constrained path"
+}
+puts "flat setup [lindex $setup 0] [format %.1f [total_negative_slack -max]] [lindex $setup 1]"
+puts "flat hold [lindex $hold 0] [format %.1f [total_negative_slack -min]] [lindex $hold 1]"
+
+# hold inside each bank
+foreach bank $banks {
+    set name [get_full_name $bank]
+    set end [worst_end -path_delay min -to [get_cells $name/*]]
+    if {![llength $end]} {
+        fail "no hold check inside $name"
+    }
+    puts "flat bank_hold $name [join $end]"
+}
+
+# report
+set report $::env(FLAT_REPORT)
+set wires [expr {$::env(FLAT_TOP_SPEF) eq "" ? "no parasitics" : "$::env(FLAT_TOP_SPEF), $::env(FLAT_BANK_SPEF)"}]
+set clocks [expr {$ideal ? "ideal" : "propagated"}]
+set file [open $report w]
+puts $file "$::env(FLAT_MODE) mode at the $corner corner, netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_BANK_NETLIST)"
+puts $file "parasitics: $wires"
+puts $file "clocks: $clocks"
+puts $file "ports without parasitics: [join $unannotated { }]"
+close $file
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+foreach bank $banks {
+    report_checks -path_delay min -to [get_cells [get_full_name $bank]/*] -format end -digits 1 >> $report
+}
+report_checks -path_delay max -fields {cap slew fanout} -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -fields {cap slew fanout} -format full_clock_expanded -digits 1 >> $report
+
+puts "flat done [expr {[clock seconds] - $started}]"
