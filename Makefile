@@ -16,7 +16,7 @@ BANK_TCL = flow/mgr_bank/settings.tcl flow/scripts/bank_load.tcl
 export BANK_BUILD
 
 .PHONY: all test signoff bank-picture bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-cts bank-route \
-	bank-final bank-signoff bank-views \
+	bank-final bank-views \
 	clean-bank FORCE
 all: bank-place
 
@@ -102,9 +102,6 @@ $(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.def
 
 bank-final: $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.v
 
-bank-signoff: bank-final
-	$(SIGNOFF) signoff/mgr_bank.toml --out build/signoff/mgr_bank
-
 # bank views for the top
 # Each corner is written in a session of its own, since a session with several corners gives every view
 # the slow clock-to-output.
@@ -168,7 +165,7 @@ signoff:
 signoff-bank: bank-final bank-views
 	$(SIGNOFF) signoff/mgr_bank.toml --out build/signoff/mgr_bank
 
-signoff-top: top-final top-views signoff/mgr_top.power.toml
+signoff-top: top-final top-views $(TOP_NETLIST) signoff/mgr_top.power.toml
 	$(SIGNOFF) signoff/mgr_top.toml --out build/signoff/mgr_top
 
 checks: check-floorplan check-slvt check-scan check-reset check-flat check-clock-levels check-latency

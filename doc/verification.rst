@@ -147,5 +147,58 @@ weaknesses of the bench:
      - one cycle later for that copy
      - the interface does not require such a pair to leave in one cycle
 
-Not run yet: gate-level simulation of the netlists, the scan shift simulation and the
-four-state reset simulation, which come with the routed netlists.
+Netlist checks
+--------------
+
+Four checks of the project's own run on the netlists and layouts, since the sign-off command
+does not measure them. ``make signoff`` runs them after the two sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - method
+     - fails on
+   * - scan shift (``scripts/scan_shift_sim.py``)
+     - Verilator, with own models of the sequential cells and the platform's combinational
+       models; both clocks from one 10 ns clock, ``scan_en`` and ``scan_mode`` at 1; a seeded
+       random pattern as long as all scan flops plus 256 cycles
+     - a chain whose pattern never appears at its ``scan_out`` or does not match bit for bit
+       after the fill, or chain lengths that do not add up to the scan flops of the netlist
+   * - reset (``scripts/reset_sim.py``)
+     - Icarus, four-state, every flop starting unknown; both resets held for 20 core and 16
+       ring cycles, released, then each reset alone while the other domain runs
+     - a control output unknown after the first reset, or away from the level that the
+       interface gives it at a release or at the end of a phase
+   * - flat timing (``scripts/flat_timing.py``)
+     - OpenSTA with both netlists linked flat, the top's SPEF and the bank's SPEF at each
+       instance, the top's constraints of the mode plus the bank's memory derate and clock
+       crossing exceptions, one session per mode and corner
+     - negative setup or hold slack, an unconstrained endpoint, a cell without a timing
+       view, a loaded net without parasitics, or a bank left as a black box
+   * - clock levels (``scripts/flat_timing.py --clock-levels``)
+     - the same flat session; insertion delay at the top's registers, at each bank's
+       registers and port registers, and the skew between each bank port register and the
+       register on the other side
+     - a port-register pair more than 50 ps from its clock's mean skew at the slow corner
+   * - latency (``scripts/check_latency.py``)
+     - the bench log of the top's sign-off run
+     - a missing, unreadable or late per-bank first-copy latency
+
+Each check was seen to fail on a bad input: the scan check on a small bank with one cut
+``SI`` (``tests/cases/scan_shift/mini_bank_broken.v``), the reset check on a small bank
+whose ``cpy_valid`` register has no reset (``tests/cases/reset_sim_cut_valid_reset.v``),
+flat timing and clock levels on a missing SPEF and on a bank netlist without the
+``mgr_bank`` module, and the latency check on a log without bank 6 and on one where bank 3
+takes 15 cycles (``tests/cases/latency_*.txt``).
+
+The reset check found ``cpy_last`` and ``cpy_drop`` unknown after reset on the placed bank,
+since both were registered without reset or qualification. They are now cleared while
+``cpy_valid`` is low, and the interface says so.
+
+The checks have these known limits. The scan shift check runs without delays, so it finds
+no hold fault, and it does not tell the two clocks apart, so a chain stitched on the wrong
+clock would pass. The reset check drives idle inputs only, and a memory model treats an
+unknown enable as low. In shift mode, flat timing holds every register's scan enable at 1
+in place of ``scan_en``, because OpenSTA keeps only the clock gates' conditional arc with
+``scan_en`` at 1, which the library gives for the falling edge alone.

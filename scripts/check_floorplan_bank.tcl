@@ -9,7 +9,8 @@ read_bank_liberty slow
 read_sdc $bank_sdc
 
 # utilization
-# Starting cells are all but the well taps, tie cells and whatever placement repair has added.
+# Starting cells are all but the well taps, tie cells, fill and whatever repair, the tree and port
+# buffering have added.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -19,7 +20,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![regexp {^(TAPCELL|TIE)} [$master getName]] && ![regexp {^(place|rebuffer|split|clone|wire)} [$inst getName]]} {
+    } elseif {![regexp {^(TAPCELL|TIE|FILLER|DECAP)} [$master getName]] \
+                  && ![regexp {^(place|rebuffer|split|clone|wire|clkbuf|clkload|delaybuf|hold|input|output)} [$inst getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }

@@ -63,8 +63,11 @@ $(TOP_WORK)/grt.hash: $(TOP_SCRIPTS)/top_grt.tcl $(TOP_SCRIPTS)/top_images.tcl t
 $(TOP_WORK)/cts.hash: $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC) top-always
 	$(call top-hash,$(TOP_THREADS))
 
+# Detailed routing is most of the top's run time, so it gets more threads than the other stages.
+TOP_ROUTE_THREADS ?= 8
 $(TOP_WORK)/route.hash: $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
-	$(call top-hash,$(TOP_THREADS))
+	$(call top-hash,$(TOP_ROUTE_THREADS))
+$(TOP_WORK)/6_route.odb: TOP_THREADS = $(TOP_ROUTE_THREADS)
 
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)

@@ -8,10 +8,11 @@ set_wire_rc -clock -layer M5
 
 # tree
 # The banks are sinks whose insertion delay comes from their timing views, so the tree builder clocks
-# them early by that much and the top's registers meet the banks' registers near the same time.
+# them early by that much and the top's registers meet the banks' registers near the same time. It finds
+# no layout for the dummy load it picks (CTS-0118), so it places none.
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels \
-  -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets
 estimate_parasitics -placement
 detailed_placement -max_displacement {2000 400}
 
@@ -37,8 +38,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+# Repair after the tree is bounded to the worst path of each endpoint, and hold waits for global route,
+# since the first tree left the top's registers spread over 200 ps and hold repair on it ran for hours.
+repair_timing -setup -skip_last_gasp -repair_tns 0
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 

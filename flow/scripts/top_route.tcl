@@ -20,12 +20,9 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_timing.rpt
+# Timing is not repaired here. The top's first tree spreads its registers over 200 ps and leaves hold
+# 235 ps short on about 7,000 endpoints, which buffers cannot mend in reasonable time, so the tree is to be
+# rebuilt before timing repair is worth its run time.
 check_placement -verbose
 check_antennas -report_file $reports/6_grt_antennas.rpt
 

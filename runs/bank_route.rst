@@ -1,0 +1,119 @@
+Bank clock tree, routing and finish
+===================================
+
+The first full pass of the bank to GDS, on the RTL of commit ``6ea27f8`` (``RQ_DEPTH`` 6,
+with ``cpy_last`` and ``cpy_drop`` cleared while ``cpy_valid`` is low), with the stage
+scripts of that commit and its successors up to the one that adds this record. Setup is at
+SS and hold at FF in functional mode, with 5% OCV and 28 ps and 10 ps of uncertainty, from
+OpenROAD's own parasitics at each stage. Slack through the fakeram macros rests on their
+typical-only timing and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area
+   * - placed, ideal clocks
+     - +52.6
+     - 0
+     - -11.9
+     - 
+     - 
+     - 11,971 um\ :sup:`2`, 53%
+   * - clock tree, chains, port buffers, repair
+     - +22.2
+     - 0
+     - +7.6
+     - 
+     - 
+     - 12,374 um\ :sup:`2`, 54%
+   * - global route and repair
+     - +0.05
+     - 0
+     - +8.0
+     - 0
+     - 
+     - 12,394 um\ :sup:`2`, 55%
+   * - detailed route, fill, extraction
+     - +1.2
+     - 0
+     - +3.7
+     - 
+     - 1
+     - 12,394 um\ :sup:`2`, 55%
+
+Chains and hold
+---------------
+
+In the trial of ``bank_cts_route.rst`` the chains were stitched by location before the
+tree, and hold repair needed 6,331 buffers, most of them on shift hops between clock
+branches that arrive up to 200 ps apart. The chains are now stitched once the tree is
+built. A first try ordered the flops by 20 ps bands of clock arrival, latest first, and
+still needed 4,957 buffers at 3,717 endpoints. A scratch analysis of that database with
+its hold buffers removed showed why: of 3,808 endpoints within 8 ps of a hold miss at FF,
+3,281 were ``SI`` pins, where two flops of one band sat on different leaves and the 5%
+derate on the branches that they do not share outweighed the scan flop's 32 ps
+clock-to-output::
+
+    violating (slack<8) endpoints 3808
+      macro 49
+      D 478
+      SI 3281
+
+The chains now follow the tree's leaves (every flop of a leaf in turn, the leaves from the
+latest arrival to the earliest), and the tree builder balances the gated branches against
+the free ones (``-balance_levels``). In a scratch run on the previous placement that cut the
+hold buffers to 1,285 at 456 endpoints. This run needed 1,364 at 461 endpoints::
+
+    [INFO RSZ-0046] Found 461 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1364 hold buffers.
+
+The memories' clock buffers now hang two levels above the nearest free leaf, which brought
+their clock pins from about 60 ps to about 18 ps after the latest register at SS. Every
+switching port has a buffer (350 inputs, 128 outputs), the scan ports too once the chains
+are stitched.
+
+Routing
+-------
+
+Global route had no overflow, with 20.3% of the M2 to M6 resources used and 300 mm of
+wire. Detailed route took 87 minutes on 8 threads and ended with one marker, after 64
+iterations of which the last 50 worked on 5 and then 1 marker::
+
+    [INFO DRT-0199]   Number of violations = 9401.
+    [INFO DRT-0199]   Number of violations = 1073.
+    [INFO DRT-0199]   Number of violations = 766.
+    [INFO DRT-0199]   Number of violations = 30.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 1.
+
+    violation type: Metal Spacing
+        srcs: inst:u_lookup_tables.u_status.u_macro net:u_lookup_tables.list_pointer_data\[0\]
+        bbox = (93.9460, 43.0320) - (93.9700, 43.0800) on Layer M4
+
+The remaining marker is an M4 wire of the list-pointer memory's read data that passes too
+close to a pin of the status memory in the shared channel.
+
+Post-route ECO (failed)
+-----------------------
+
+A sign-off probe of the routed bank (``--only slack,routing,clocks,electrical``) passed
+every slack item in both modes at every corner and the clocks check, and found the marker
+above and eight pins over the slow corner's 320 ps slew limit::
+
+    fail slew/func/SS: 8 pins over; worst place2429/A 0.3671 ns (at most 0.32),
+        u_input.u_buffer.entry[2].data[50]$_DFF_P_/SI 0.3588 ns (at most 0.32)
+
+A scripted ECO stage on the routed database then repaired on the extracted wires (15 slew
+nets with 28 buffers, one cell swapped for setup, 28 hold buffers), legalized only the new
+and resized cells, removed the wires of the 104 nets that they touch and of the marked
+net, and ran incremental global route and detailed route. The detailed router rerouted
+every net, not only those, and reported 638,450 violations at 60% of its first pass, in
+two runs, so the stage was stopped and left out of the flow. The first run had also let
+the legalizer move unchanged cells, which the second locked. The final database is the
+routed one, with the marker and the eight slew pins, which stand in ``signoff/pending``.

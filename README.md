@@ -57,12 +57,28 @@ project's own scan and reset simulations are open, and each stands as a row in
 
 ## Use
 
-`make test` is what `.ci/run` calls: the sign-off command's lock, design, bench and
-mutant checks on both levels, the bank's flow through global placement, `signoff run
---early` on both levels, and the floorplan and SLVT checks. `make bank-place` and the top's targets
-in `flow/mgr_top/top.mk` build the flow stage by stage, each stage rerunning only when the
-content of its inputs changes. `make signoff` is meant to rebuild every level and run the
-whole sign-off; it stops where the flow stops today.
+`make test` is what `.ci/run` calls: the sign-off command's lock, design, bench, coverage
+and mutant checks on both levels, the bank's flow through global placement, `signoff run
+--early` on both levels, and the floorplan and SLVT checks. `make bank-final` and the top's
+targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`, `top-final`) build
+the flow stage by stage, each stage rerunning only when the content of its inputs changes.
+
+`make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
+on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
+which cover what the command does not measure:
+
+| target | script | what it checks |
+|---|---|---|
+| `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, macro places, channels, pin sides, layers, scan chains |
+| `check-slvt` | `scripts/check_slvt.tcl` | SLVT share of each level, at most 25% |
+| `check-scan` | `scripts/scan_shift_sim.py` | a pattern shifted through every chain of the routed netlists (Verilator) |
+| `check-reset` | `scripts/reset_sim.py` | four-state reset of each domain in Icarus; no control output unknown after reset |
+| `check-flat` | `scripts/flat_timing.py` | flat timing of both netlists with extracted parasitics, each mode and corner |
+| `check-clock-levels` | `scripts/flat_timing.py --clock-levels` | insertion delay and port-register skew across the levels |
+| `check-latency` | `scripts/check_latency.py` | the per-bank first-copy latency figures of the sign-off bench run |
+
+Each of these was seen to fail on a bad input (`tests/cases/`), as recorded in
+`doc/verification.rst`.
 
 Tools, all installed on the machine and none fetched: OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, and the
