@@ -137,15 +137,16 @@ $(TOP_NETLIST): $(TOP_WORK)/1_synth.odb
 .PHONY: test-function test-bank-early test-top-early test-floorplan
 test: test-function test-bank-early test-top-early test-floorplan
 
+# Each run has a folder of its own, since a run empties its folder first.
 test-function:
-	$(SIGNOFF) signoff/mgr_bank.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) signoff/mgr_top.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) signoff/mgr_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/test_bank
+	$(SIGNOFF) signoff/mgr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/test_top
 
 test-bank-early: $(BANK_BUILD)/3_1_place_gp.odb
-	$(SIGNOFF) signoff/mgr_bank.toml --early $<
+	$(SIGNOFF) signoff/mgr_bank.toml --early $< --out build/signoff/early_bank
 
 test-top-early: $(TOP_NETLIST)
-	$(SIGNOFF) signoff/mgr_top.toml --early $<
+	$(SIGNOFF) signoff/mgr_top.toml --early $< --out build/signoff/early_top
 
 test-floorplan: $(BANK_BUILD)/3_1_place_gp.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
