@@ -16,7 +16,7 @@ BANK_TCL = flow/mgr_bank/settings.tcl flow/scripts/bank_load.tcl
 export BANK_BUILD
 
 .PHONY: all test signoff bank-picture bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-cts bank-route \
-	bank-final bank-views \
+	bank-final bank-views bank-gds-picture \
 	clean-bank FORCE
 all: bank-place
 
@@ -121,6 +121,10 @@ $(BANK_VIEW_FILES) &: $(BANK_BUILD)/stamps/views
 	done
 
 bank-views: $(BANK_VIEW_FILES)
+
+# routed picture, drawn from the layout stream with the wiring layers only
+bank-gds-picture: $(BANK_BUILD)/6_final.gds flow/scripts/gds_picture.py
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(BANK_BUILD)/reports/mgr_bank_gds.png 900 1.0
 
 clean-bank:
 	rm -rf $(BANK_BUILD)

@@ -45,7 +45,7 @@ results are in ``runs/``.
      - About 1,270 horizontal wires cross the cut between columns 2 and 3, 73% of the M4 and M6 tracks of a 64 um spine.
      - high
      - Spine of about 90 um, descriptor buses narrowed to the LRH's variable fields, link state, ring and scan on M7 across the north row; bank about 145 um square, die about 660 x 400 um.
-     - spine of 89.37 um sized by ``flow/scripts/top_floorplan.tcl`` from the 976 wires counted at the cut; the top's global route has not finished yet (``runs/top_place.rst``)
+     - spine of 89.37 um sized by ``flow/scripts/top_floorplan.tcl`` from the 976 wires counted at the cut; the top's global route ends with no overflow, 11.5% of M2 to M7 used (``runs/top_route.rst``)
    * - R7
      - With head-only issue, both lane heads want one bank with probability 1/8, which caps random traffic at 1.875 lookups per cycle.
      - medium
@@ -65,7 +65,7 @@ results are in ``runs/``.
      - Port registers on a balanced tree seem to miss the 470 ps descriptor budget by 158 ps.
      - not taken
      - Port budgets count from the mean clock arrival at the top's registers, so insertion delay cancels, leaving each port register's skew and the derate on its latency.
-     - not yet run: top slow-corner setup after the clock tree, and flat timing
+     - the bank's port registers meet their budgets in its sign-off run (``runs/bank_route.rst``); the top after its first tree misses setup by 165.8 ps at the descriptor buffers' clock gates, with its registers spread over 200 ps (``runs/top_route.rst``); flat timing is not run yet
    * - S1
      - At ``RQ_DEPTH`` 8 a column 0 bank takes one lookup per cycle while table writes to its lookup memories each delay B1 by a cycle. With a 4-entry input buffer the backlog grows by one per write, and at the fifth write a lookup arriving at B0 has nowhere to go.
      - high

@@ -117,3 +117,51 @@ every net, not only those, and reported 638,450 violations at 60% of its first p
 two runs, so the stage was stopped and left out of the flow. The first run had also let
 the legalizer move unchanged cells, which the second locked. The final database is the
 routed one, with the marker and the eight slew pins, which stand in ``signoff/pending``.
+
+Sign-off
+--------
+
+``signoff run signoff/mgr_bank.toml`` on the routed bank (``build/signoff/mgr_bank``) passed
+24 checks and failed three, with the pending list then empty for the bank, so it read
+``SIGNOFF FAIL``; the three are now rows of ``signoff/pending``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  ir           drop/VDD: 0.61 % (at most 0.5), drop/VSS: 0.88786 % (at most 0.5)
+    FAIL  electrical   slew/func/SS: 8 pins over; worst place2429/A 0.3671 ns (at most 0.32)
+    FAIL  routing      rules/Metal_Spacing/M4: 1
+    SIGNOFF FAIL mgr_bank (not signed off): 24 passed; failed: routing, ir, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +1.2 / +196.3 / +237.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +15.1 / +11.9 / +3.7 ps
+   * - setup slack, shift, SS
+     - +109.8 ps
+   * - power on the workload
+     - 40.6 mW, 34.4 mW of it in the memories
+   * - static drop
+     - 0.89% (6.2 mV)
+   * - cells, area
+     - 22,897 placed, 12,292 um\ :sup:`2`, 54.6% of the core
+   * - die
+     - 152.388 x 153.360 um
+
+The project's own checks on the same netlist and database: the scan shift simulation
+passed on all five chains (1,606, 1,606, 1,606, 1,607 and 218 flops, 6,643 of 6,643 scan
+flops), the four-state reset simulation passed, SLVT is 9.7% of the cells (2,231 of
+22,897), and the floorplan check passed, including the chains and a starting utilization of
+51.7%.
+
+The DRC deck ran on 52 of the die's 256 windows, as the command chooses. The memories have
+no layout, so DRC and LVS take them as their LEF pins, and every figure through them rests
+on their typical-only timing and is an estimate.

@@ -89,6 +89,36 @@ records beside this file give each run's reports, cause and fix.
      - 
      - 11,982 um\ :sup:`2` with macros, 53%
      - ``bank_place.rst``
+   * - bank
+     - depth 6, tree and chains (``6ea27f8``)
+     - clock tree
+     - +22.2
+     - 0
+     - +7.6
+     - 
+     - 
+     - 12,374 um\ :sup:`2` with macros, 54%
+     - ``bank_route.rst``
+   * - bank
+     - depth 6 (``6ea27f8``)
+     - global route
+     - +0.05
+     - 0
+     - +8.0
+     - 0
+     - 
+     - 12,394 um\ :sup:`2` with macros, 55%
+     - ``bank_route.rst``
+   * - bank
+     - depth 6 (``6ea27f8``)
+     - GDS; sign-off run
+     - +1.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 1
+     - 12,292 um\ :sup:`2` with macros, 54.6% (sign-off)
+     - ``bank_route.rst``
    * - top
      - first placement
      - global placement
@@ -129,6 +159,36 @@ records beside this file give each run's reports, cause and fix.
      - 
      - 202,275 um\ :sup:`2` with banks, 69%
      - ``top_place.rst``
+   * - top
+     - depth-6 bank (``a6dfd2c``)
+     - placement
+     - +1.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``top_route.rst``
+   * - top
+     - depth-6 bank (``a6dfd2c``)
+     - clock tree
+     - -126.9
+     - -1,774
+     - -235.0
+     - 
+     - 
+     - 196,228 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``
+   * - top
+     - depth-6 bank (``a6dfd2c``)
+     - global route (detailed route running)
+     - -165.8
+     - -14,653
+     - -231.6
+     - 0
+     - 
+     - 196,306 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

@@ -1,0 +1,115 @@
+Top clock tree and routing
+=========================
+
+The first pass of the top past placement, on the RTL of commit ``6ea27f8`` and the stage
+scripts of commit ``a6dfd2c``. The bank views are those of the bank's global-routed
+database (written from ``5_1_grt.odb`` with propagated clocks), since the top started while
+the bank was in detailed routing; the routed bank's views differ from them by a few
+picoseconds. The top was floorplanned again for the depth-6 bank of 152.39 x 153.36 um,
+which gives a die of 689.74 x 416.34 um. Setup is at SS and hold at FF in functional mode,
+from OpenROAD's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold TNS (ps)
+     - overflow
+     - area with banks
+   * - placed, ideal clocks
+     - +1.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - clock tree, chains, bounded setup repair
+     - -126.9
+     - -1,774
+     - -235.0
+     - -460,636
+     - 
+     - 196,228 um\ :sup:`2`, 69%
+   * - global route, design repair
+     - -165.8
+     - -14,653
+     - -231.6
+     - -489,189
+     - 0
+     - 196,306 um\ :sup:`2`, 69%
+
+Clock tree
+----------
+
+The tree's macro sinks are the eight banks and the 88 clock gates, and its root buffer
+stands at the spine centre (345.1, 203.0 um, against a centre of 344.9, 202.1 um). The
+``ring_clk`` root is on the spine at 282.6, 202.0 um. The tree builder takes each bank's
+insertion delay from its timing view (422 ps at SS for ``core_clk``), clocks the banks' pins
+at 375 to 421 ps, and delays the top's register tree to meet the banks' registers, with 227
+delay buffers on ``core_clk``. The top's registers then arrive at 775 to 975 ps at SS, a
+spread of 200 ps::
+
+    bank u_bank0 core_clk arrival 420.580566
+    bank u_bank7 core_clk arrival 375.281464
+    core_clk g0 850 1834      (ungated registers, 25 ps bins)
+    core_clk g0 875 2130
+    core_clk g1 950 528       (gated registers)
+    core_clk g1 975 176
+
+The clock gates sit on the early macro tree while the registers that drive their enables
+sit on the late register tree, so the gating checks lose that difference. The worst setup
+paths all end at the descriptor buffers' head gates::
+
+    Startpoint: u_response_crossbar.gen_buffer[3].u_buffer.loaded$_DFF_P_
+    Endpoint: u_response_crossbar.gen_buffer[3].u_buffer.u_head_gate.u_gate
+                                -165.8   slack (VIOLATED)
+
+The spread also leaves hold 235 ps short on about 7,000 endpoints, port inputs among
+them, which is beyond hold buffers: a first repair ran for over ten minutes without
+progress and was stopped. Timing repair after the tree is therefore bounded to the worst
+path of each endpoint, and the routing stage repairs slew and capacitance only. The tree is
+to be rebuilt with the banks and the gates on a short trunk along the spine and the
+register tree started later on that trunk, instead of the tree builder's own balancing.
+
+Scan chains
+-----------
+
+The ten chains are stitched after the tree: chains 0 to 7 each take 1,466 of the top's
+core flops and then the four core chains of their bank, chain 8 the top's 78 ring flops and
+the ring chains of banks 0 to 3, and chain 9 the ring chains of banks 4 to 7::
+
+    scan: chain 0 has 1466 top flops and 4 bank chains
+    scan: chain 8 has 78 top flops and 4 bank chains
+    scan: chain 9 has 0 top flops and 4 bank chains
+
+Routing
+-------
+
+Global route ended with no overflow after 11 extra iterations, with 11.5% of the M2 to M7
+resources used. Congestion gathers in the spine east of column 2, where the descriptor
+buffers and the merge sit (``mgr_top_congestion.png``); the banks show as full because
+their abstracts block M1 to M6. Detailed routing was started on 8 threads and had reached
+10% of its first pass with 781 markers after five minutes.
+
+Checks on the global-routed netlist
+-----------------------------------
+
+The top's netlist was written from ``6_grt.odb`` and checked with the routed bank's
+netlist, since the final one waits for detailed routing. The scan shift simulation passed
+on all ten chains, with every one of the 64,950 scan flops of the top and its eight banks
+on a chain::
+
+    chain  length  inversions  result
+    0      7891    odd         pass
+    ...
+    7      7891    odd         pass
+    8      950     even        pass
+    9      872     even        pass
+    SCAN SHIFT PASS
+
+The four-state reset simulation passed as well (``RESET SIM PASS``, 477.5 ns simulated in
+65 s). Neither has run on the final netlist, and flat timing and the clock-level check wait
+for the top's SPEF.
