@@ -18,27 +18,37 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` under sign-off, CI run of fac0db6 |
-| copies per cycle | at least 2.0 | 2.000 | bench `test=workload` under sign-off, CI run of fac0db6 |
-| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | bench `test=latency` under sign-off, CI run of fac0db6 |
-| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f |
-| mutants caught, top | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | `signoff --only mutants`, a2a0f6d |
-| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, a2a0f6d |
-| bank cells | about 18,000 | 19,005 at `RQ_DEPTH` 6 | bank synthesis, a2a0f6d |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, 6ea27f8 (runs/bank_route.rst) |
+| copies per cycle | at least 2.0 | 2.000 | as above |
+| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
+| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI from e680ba4 |
+| mutants caught, top | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | CI trial of e680ba4 |
+| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
+| bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6, 22,897 placed with tree, buffers and taps | bank sign-off run, 6ea27f8 |
 | top cells | about 17,500 (plan 21,000) | 46,228 besides the banks | top synthesis, runs/top_place.rst, 6a39828 |
-| bank setup at SS, placed | WNS no worse than -47 ps | +43.1 ps, TNS 0, ideal clocks | runs/bank_place.rst, a2a0f6d |
+| bank setup and hold, routed | not negative in every mode and corner | setup +1.2 ps at SS, hold +3.7 ps at FF, both modes | bank sign-off run, 6ea27f8 (runs/bank_route.rst) |
+| bank static drop | at most 0.5% | 0.89% (VSS), 0.61% (VDD) | bank sign-off run, 6ea27f8; open |
 | top setup at SS, placed | WNS no worse than -47 ps | +0.2 ps, TNS 0, with scan flops (ideal clocks, placed bank's Liberty) | runs/top_place.rst run 4, 6ea27f8 |
-| bank starting utilization | 52% | 52% (53% placed) | runs/bank_place.rst |
-| SLVT share | at most 25% at each level | bank 11.8%, top 8.2%, placed | scripts/check_slvt.tcl, runs/floorplan_check.rst (bank, 6a39828), runs/top_place.rst run 4 (top, 6ea27f8) |
-| channels between banks | at most 12 um | 10 um | runs/top_place.rst, 6a39828 |
-| die aspect | about 1.6:1, wide | 690.39 x 416.34 um (1.66:1) | runs/top_place.rst, 6a39828 |
+| top setup after the tree | not negative | -165.8 ps at global route (clock gates of the descriptor buffers), hold -231.6 ps | runs/top_route.rst, a6dfd2c; open |
+| bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
+| SLVT share | at most 25% at each level | bank 9.7% routed, top 8.2% placed | scripts/check_slvt.tcl, runs/bank_route.rst, runs/top_place.rst run 4 |
+| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check, runs/top_place.rst |
+| outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py`; bank final netlist, top global-routed netlist |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py`; bank final netlist, top global-routed netlist |
 | everything else in the limits | SIGNOFF PASS at both levels | not signed off | signoff/pending |
 
-The design is not signed off. The flow is run to placement at both levels, and a trial of
-the bank's clock tree and routing reached global route (runs/bank_cts_route.rst). The top's
-scan swap, clock trees, routing, GDS, hold repair, IR drop, DRC and LVS, flat timing and the
-project's own scan and reset simulations are open, and each stands as a row in
-`signoff/pending`.
+The design is not signed off. The bank is routed to GDS and its whole sign-off run passes 24
+checks and fails three (one routing marker, eight slew pins, static drop), each a row in
+`signoff/pending`. The top is built through its clock tree and global route; its first tree
+leaves setup and hold far short (runs/top_route.rst), its detailed routing had not finished
+when these figures were recorded, and its GDS, sign-off run, flat timing and clock-level
+check are open.
+
+The RTL is frozen at commit 6ea27f8. A later change to `rtl/` needs a reason from a report,
+a review finding or a failing test, named in its commit.
+
+![mgr_bank routed](runs/mgr_bank_routed.png)
 
 ## Layout of the repository
 
