@@ -6,6 +6,10 @@ One row per run that decided something. Setup is at SS and hold at FF, with 5% O
 timing is typical only. Area is standard-cell area with the utilization of the core. The
 records beside this file give each run's reports, cause and fix.
 
+The RTL is frozen at commit ``6ea27f8``, whose last change clears ``cpy_last`` and
+``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Every run from the
+bank's routing on is made on that RTL.
+
 .. list-table::
    :header-rows: 1
 
