@@ -111,5 +111,11 @@ on a chain::
     SCAN SHIFT PASS
 
 The four-state reset simulation passed as well (``RESET SIM PASS``, 477.5 ns simulated in
-65 s). Neither has run on the final netlist, and flat timing and the clock-level check wait
-for the top's SPEF.
+65 s). Neither has run on the final netlist. Flat timing was tried on the same netlist with a SPEF
+from the top's placement estimates and the routed bank's extracted SPEF, and the check
+refused all four sessions, because the estimate writes no parasitics for the clock tree's
+nets::
+
+    FAIL  func_slow: 1740 driven nets without parasitics, among them the one of clkbuf_0_core_clk/Y
+
+Flat timing and the clock-level check therefore wait for the top's extracted SPEF.
