@@ -392,6 +392,9 @@ on the bank's north edge, the lookup pins over the lookup group and the copy pin
 copy group, so that both divide the edge at the same place. The bank routes on M1 to M6 and
 its power grid ends on M6.
 
+With the synthesized cells of ``RQ_DEPTH`` 6 the outline is 152.388 x 153.360 um (a core of
+150.39 x 151.20 um at 52% utilization), and the routed bank fills 54.6% of its core.
+
 Top
 ~~~
 
@@ -410,6 +413,9 @@ Top
    * - die
      - about 660 x 400 um (1.65:1)
      - four banks, three channels, a 20 um west strip and a 30 um east strip; two banks, the spine, a 16 um north strip and a 4 um south margin
+
+With that bank the die is 689.742 x 416.340 um (1.66:1), with channels of 10.03 to 10.08 um
+and a spine of 89.4 um.
 
 The north row is mirrored about the x axis, so every bank's pin edge faces the spine and the
 pin order along the edge is the same in both rows. The west edge holds the request lanes,
