@@ -393,7 +393,7 @@ copy group, so that both divide the edge at the same place. The bank routes on M
 its power grid ends on M6.
 
 With the synthesized cells of ``RQ_DEPTH`` 6 the outline is 152.388 x 153.360 um (a core of
-150.39 x 151.20 um at 52% utilization), and the routed bank fills 54.6% of its core.
+150.228 x 151.20 um at 52% utilization), and the routed bank fills 54.6% of its core.
 
 Top
 ~~~
