@@ -91,8 +91,18 @@ Routing
 Global route ended with no overflow after 11 extra iterations, with 11.5% of the M2 to M7
 resources used. Congestion gathers in the spine east of column 2, where the descriptor
 buffers and the merge sit (``mgr_top_congestion.png``); the banks show as full because
-their abstracts block M1 to M6. Detailed routing was started on 8 threads and had reached
-10% of its first pass with 781 markers after five minutes.
+their abstracts block M1 to M6. Detailed routing on 8 threads took 58 minutes for its first pass (with a CI
+trial and other checks sharing the machine for part of it) and ended that pass with 24,126
+markers, most of them on M2 and M3 in the spine, against 9,401 for the bank::
+
+    [INFO DRT-0199]   Number of violations = 24126.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5 ...
+    Recheck             13      0   3632      0   2282      0    584      0     72
+    Short                0      1   2597     98    466      6    434     19     59
+    eolKeepOut           0      0   7689      0    770      0    657      0     30
+
+The second pass was running when this record was written, so the top has no routed
+database yet. At the bank's rate of repair the remaining passes need about another hour.
 
 Checks on the global-routed netlist
 -----------------------------------
