@@ -190,7 +190,7 @@ bank's routing on is made on that RTL.
      - -14,653
      - -231.6
      - 0
-     - 
+     - 24,126 after the first pass
      - 196,306 um\ :sup:`2` with banks, 69%
      - ``top_route.rst``
 
