@@ -33,9 +33,15 @@ There are two modes. In ``func`` both scan inputs are 0. In ``shift`` both clock
 at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the scan chains shift.
 
 ``core_clk`` enters at the middle of the north edge and is carried to the centre of the
-spine, which is the root of a tree along the spine to the eight bank clock pins and the
-top's own registers. The top's tree allows for the bank's own insertion delay, as the
-bank's timing view gives it. ``ring_clk`` has its own tree.
+spine, which is the root of the top's register tree. The eight bank clock pins are taken off
+that tree and hang on a trunk of their own along the spine's centre line: a root buffer on
+the clock port's net and one buffer for each half of the die, each driving its four banks.
+The top's register tree is balanced by hand after the tree builder: each clock gate, then
+each leaf driver, gets a chain of delay buffers that brings its registers' mean arrival at
+SS to a common target, and each bank's pin gets a chain that brings it to that target less
+the bank's own insertion delay (the mean of the minimum and maximum clock tree paths of its
+slow timing view), so the banks' registers meet the top's. ``ring_clk`` has its own tree and
+trunk, built the same way (``flow/scripts/top_balance.tcl``).
 
 Clock gates are ICG cells with a test enable, behind the wrapper ``mgr_clock_gate``, with
 ``scan_en`` on the test enable. They gate the wide register groups: the bank's read-data

@@ -60,7 +60,7 @@ $(TOP_WORK)/ir.hash: $(TOP_SCRIPTS)/top_ir.tcl top-always
 $(TOP_WORK)/grt.hash: $(TOP_SCRIPTS)/top_grt.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
-$(TOP_WORK)/cts.hash: $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC) top-always
+$(TOP_WORK)/cts.hash: $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC) top-always
 	$(call top-hash,$(TOP_THREADS))
 
 # Detailed routing is most of the top's run time, so it gets more threads than the other stages.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] top_balance.tcl]
 load_top $::env(TOP_WORK)/4_place.odb
 set block [ord::get_db_block]
 
@@ -6,15 +7,59 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Clock wires are estimated on M5, where the tree runs, since the platform's figure is for the thin layers.
 set_wire_rc -clock -layer M5
 
-# tree
-# The banks are sinks whose insertion delay comes from their timing views, so the tree builder clocks
-# them early by that much and the top's registers meet the banks' registers near the same time. It finds
-# no layout for the dummy load it picks (CTS-0118), so it places none.
+# tree for the top's registers
+# The banks' clock pins are taken off the clock nets first: the tree builder puts macros on one tree with
+# the clock gates and clocked the banks 400 ps before the top's registers. They get a trunk of their own
+# below. It finds no layout for the dummy load it picks (CTS-0118), so it places none.
+foreach inst [$block getInsts] {
+  if {[string match mgr_bank* [[$inst getMaster] getName]]} {
+    foreach pin {core_clk ring_clk} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels \
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets
 estimate_parasitics -placement
+
+# balance
+# The SDC is read again once the tree is built, so that the port delays count from the registers' mean
+# clock arrival. Clock gates first, then leaf drivers, are delayed to the latest group's arrival at SS;
+# then each bank's pin is delayed so that its registers meet the top's (flow/scripts/top_balance.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
+foreach clock {core_clk ring_clk} {
+  estimate_parasitics -placement
+  set groups [balance_groups $clock]
+  balance_report "$clock after the tree builder" $groups
+  set target [balance_target $groups]
+
+  # The banks' trunk comes first, since the top's registers must wait for it when it is late.
+  set insertion [balance_bank_insertion $bank_slow_view $clock]
+  balance_bank_trunk $clock $clock
+  detailed_placement -max_displacement {2000 400}
+  estimate_parasitics -placement
+  set bank_groups [balance_bank_groups $clock]
+  balance_report "$clock bank pins on the trunk" $bank_groups
+  set latest_bank [tcl::mathfunc::max {*}[concat {*}[dict values $bank_groups]]]
+  set target [expr {max($target, $latest_bank + $insertion + 5)}]
+  puts [format "balance: %s registers aimed at %.1f ps, banks at %.1f ps (%.1f ps of insertion in the bank)" \
+    $clock $target [expr {$target - $insertion}] $insertion]
+
+  balance_to_target [list balance_groups $clock gate] $target
+  balance_to_target [list balance_groups $clock] $target
+  balance_to_target [list balance_bank_groups $clock] [expr {$target - $insertion}] 5
+  detailed_placement -max_displacement {2000 400}
+  estimate_parasitics -placement
+  balance_report "$clock balanced" [balance_groups $clock]
+  balance_report "$clock bank pins" [balance_bank_groups $clock]
+}
+puts "balance: $::balance_count delay buffers"
 detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
 
 foreach clock {core_clk ring_clk} {
   foreach iterm [[$block findNet $clock] getITerms] {
@@ -24,23 +69,22 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
-# repair with the tree's latencies
-# The SDC is read again once the tree is built, so that the port delays count from the registers' mean
-# clock arrival. scan_en is left free, so the shift paths get hold repair with the rest.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+# chains
+# scan_en is left free, so the shift paths get hold repair with the rest.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] top_stitch.tcl]
 
+# repair at both corners
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-# Repair after the tree is bounded to the worst path of each endpoint, and hold waits for global route,
-# since the first tree left the top's registers spread over 200 ps and hold repair on it ran for hours.
-repair_timing -setup -skip_last_gasp -repair_tns 0
+# Setup repair is bounded to the worst path of each endpoint and leaves out the critical-cell threshold
+# swap, which took over 20 minutes in its first phase without a result on this database.
+repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -repair_tns 0
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
@@ -49,6 +93,11 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_top 5_cts
 set report $::env(TOP_WORK)/reports/5_cts.rpt
+foreach clock {core_clk ring_clk} {
+  set out [open $report a]
+  puts $out [format "%s register arrival at SS: mean %.1f ps" $clock [balance_report $clock [balance_groups $clock]]]
+  close $out
+}
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_clock_skew -setup -digits 1 >> $report

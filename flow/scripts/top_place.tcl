@@ -10,7 +10,10 @@ buffer_ports
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name input_scan_en
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# At a density of 0.60 the descriptor buffers packed east of the spine centre, and detailed routing
+# left 24,126 markers after its first pass, most of them M2 end-of-line and short markers there, so the
+# spine's cells are spread further.
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_top 4_place_global
 save_top 4_place_global

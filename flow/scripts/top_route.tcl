@@ -9,20 +9,29 @@ set_false_path -from [get_ports scan_en]
 # Without -allow_congestion an overflow stops the stage here, ahead of detailed routing.
 set reports $::env(TOP_WORK)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 are reserved more than the upper layers: at 0.25 on all, the first detailed-route pass left
+# 24,126 markers, most of them on M2 in the spine. On the placed database these settings moved a quarter
+# of M2's demand to M4 and M6 with no overflow and no loss of slack.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
 pin_access
 global_route -verbose -congestion_report_file $reports/6_grt_congestion.rpt
 
-# repair on routed parasitics
+# repair on routed parasitics, at both corners
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -repair_tns 0
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
 
-# Timing is not repaired here. The top's first tree spreads its registers over 200 ps and leaves hold
-# 235 ps short on about 7,000 endpoints, which buffers cannot mend in reasonable time, so the tree is to be
-# rebuilt before timing repair is worth its run time.
 check_placement -verbose
 check_antennas -report_file $reports/6_grt_antennas.rpt
 

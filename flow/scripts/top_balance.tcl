@@ -1,0 +1,299 @@
+# Hand balance of the top's clock trees after clock_tree_synthesis.
+#
+# The tree builder puts the clock gates on its macro tree and balances their branches coarsely, which
+# spread the top's core_clk registers over 146 ps at SS. Here every leaf driver of the top's registers
+# (a tree buffer or a clock gate) gets a chain of delay buffers ahead of its clock input, so that the
+# mean arrival of its registers at SS meets the latest leaf's. The banks are then clocked from a trunk of
+# their own, with a chain ahead of each bank's pin, so that their registers meet the top's: the bank's
+# insertion delay is the mean of the minimum and maximum clock tree paths of its slow timing view.
+#
+# The procedures read the slow corner's arrival (arrival_max_rise) from the current parasitic estimate.
+
+set ::balance_cell BUFx2_ASAP7_75t_R
+set ::balance_split_cell BUFx4_ASAP7_75t_R
+set ::balance_count 0
+
+proc balance_db_inst {name} {
+  return [[ord::get_db_block] findInst $name]
+}
+
+# clock input of a leaf driver: A of a buffer, CLK of a clock gate
+proc balance_input_pin {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$inst getName]/$name
+    }
+  }
+  error "balance: [$inst getName] ([[$inst getMaster] getName]) has no clock input"
+}
+
+proc balance_arrival {pin} {
+  return [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+
+# The clock gate above a leaf driver, or the leaf driver itself when no gate lies above it.
+proc balance_gate_of {inst} {
+  set current $inst
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[string match ICG* [[$current getMaster] getName]]} {
+      return $current
+    }
+    set input [$current findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $inst
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $inst
+    }
+    set current [$driver getInst]
+  }
+  error "balance: no end above [$inst getName]"
+}
+
+# Whether a leaf driver also drives tree buffers or clock gates; a delay ahead of it would delay those
+# too, so its registers get a buffer of their own first.
+proc balance_drives_tree {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# leaf groups of a clock: input pin of the leaf driver -> arrivals at the registers it clocks. With
+# level gate, registers behind a clock gate are grouped at the gate.
+proc balance_groups {clock {level leaf}} {
+  set groups {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[string match mgr_bank* $master] || [string match ICG* $master]} continue
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+      error "balance: register [$inst getName] ($master) has no CLK pin"
+    }
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {$level eq "gate"} {
+      set gate [balance_gate_of $leaf]
+      if {$gate ne $leaf} {
+        set leaf $gate
+      }
+    }
+    if {$leaf eq [$driver getInst] && [balance_drives_tree $leaf]} {
+      set pin split:[$leaf getName]
+    } else {
+      set pin [balance_input_pin $leaf]
+    }
+    dict lappend groups $pin [balance_arrival [$inst getName]/CLK]
+  }
+  return $groups
+}
+
+proc balance_mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+# A chain of count delay buffers ahead of pin, placed on the pin; the legalizer moves them beside it.
+# The database is edited directly, since insert_buffer updates the parasitic estimate at each call.
+proc balance_insert {pin count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_cell]
+  if {[string match split:* $pin]} {
+    set pin [balance_split [string range $pin 6 end]]
+    incr count -1
+  }
+  set slash [string last / $pin]
+  set load [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  set box [$load getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::balance_count
+    set net [$load getNet]
+    set buffer [odb::dbInst_create $block $master balance_$::balance_count]
+    set new_net [odb::dbNet_create $block balance_net_$::balance_count]
+    $new_net setSigType CLOCK
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $load connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Moves the registers of a leaf driver that also drives the tree onto a buffer of their own, and
+# returns that buffer's input pin.
+proc balance_split {driver_name} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  set output [$driver findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$driver findITerm GCLK]
+  }
+  set net [$output getNet]
+  incr ::balance_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_split_cell] balance_$::balance_count]
+  set new_net [odb::dbNet_create $block balance_net_$::balance_count]
+  $new_net setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $new_net
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {int([balance_mean $xs])}] [expr {int([balance_mean $ys])}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer getName]/A
+}
+
+# Delays each group whose mean arrival lies more than tolerance ps before target. The first round
+# assumes step ps a buffer, more than one buffer gives, so that it stops short of the target; later
+# rounds add one buffer a group.
+proc balance_to_target {groups_script target {tolerance 8} {step 40} {rounds 12}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The buffers are legalized before each round's estimate, since the legalizer moves them by up to
+    # 35 um from a leaf driver's pin.
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+    set groups [uplevel #0 $groups_script]
+    set inserted 0
+    dict for {pin arrivals} $groups {
+      set gap [expr {$target - [balance_mean $arrivals]}]
+      if {$gap > $tolerance} {
+        set count [expr {$round == 1 ? max(1, int($gap / $step)) : 1}]
+        balance_insert $pin $count
+        incr inserted $count
+      }
+    }
+    puts [format "balance: round %d, target %.1f ps, %d groups, %d buffers inserted" $round $target \
+      [dict size $groups] $inserted]
+    if {$inserted == 0} {
+      return
+    }
+  }
+  puts "balance: stopped after $rounds rounds"
+}
+
+proc balance_report {label groups} {
+  set means {}
+  set all {}
+  dict for {pin arrivals} $groups {
+    lappend means [balance_mean $arrivals]
+    lappend all {*}$arrivals
+  }
+  puts [format "balance: %s: %d groups, %d sinks, group means %.1f to %.1f ps, sinks %.1f to %.1f ps, mean %.1f ps" \
+    $label [llength $means] [llength $all] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [balance_mean $all]]
+  return [balance_mean $all]
+}
+
+# target: the latest group mean, ignoring the latest fraction of groups
+proc balance_target {groups {ignore 0.02}} {
+  set means [lsort -real [lmap {pin arrivals} $groups {balance_mean $arrivals}]]
+  set index [expr {max(0, int(ceil([llength $means] * (1.0 - $ignore))) - 1)}]
+  return [lindex $means $index]
+}
+
+# bank clock pins of a clock, with their arrivals, as groups of one
+proc balance_bank_groups {pin_name} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match mgr_bank* [[$inst getMaster] getName]]} {
+      set pin [$inst getName]/$pin_name
+      dict set groups $pin [list [balance_arrival $pin]]
+    }
+  }
+  return $groups
+}
+
+# Mean clock tree path of the bank's slow view for a clock pin, from its Liberty text.
+proc balance_bank_insertion {liberty pin_name} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "balance: no pin $pin_name in $liberty"
+  }
+  set block [string range $text $start [expr {$start + 2000}]]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    # \x7b is an opening brace, written so that the procedure's braces stay balanced
+    set pattern "timing_type : $type;\\s*cell_rise\\(scalar\\) \\\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)"
+    if {![regexp $pattern $block -> value]} {
+      error "balance: no $type for $pin_name in $liberty"
+    }
+    lappend values $value
+  }
+  return [balance_mean $values]
+}
+
+# Trunk for the banks' pins of a clock: a root buffer on the clock's port net and one buffer for each
+# half of the die on the spine's centre line; each half buffer drives its four banks.
+proc balance_bank_trunk {clock pin_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster BUFx12_ASAP7_75t_L]
+  set port_net [$block findNet $clock]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[string match mgr_bank* [[$inst getMaster] getName]]} {
+      lappend banks $inst
+    }
+  }
+  set south [balance_db_inst u_bank4]
+  set north [balance_db_inst u_bank0]
+  set spine_y [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+  set root [odb::dbInst_create $block $master ${clock}_bank_root]
+  set root_net [odb::dbNet_create $block ${clock}_bank_trunk]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation $centre_x $spine_y
+  $root setPlacementStatus PLACED
+  foreach side {west east} {
+    set half [odb::dbInst_create $block $master ${clock}_bank_$side]
+    set half_net [odb::dbNet_create $block ${clock}_bank_$side]
+    $half_net setSigType CLOCK
+    [$half findITerm A] connect $root_net
+    [$half findITerm Y] connect $half_net
+    set xs {}
+    foreach bank $banks {
+      set pin [$bank findITerm $pin_name]
+      set bank_x [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2}]
+      if {($side eq "west") == ($bank_x < $centre_x)} {
+        $pin connect $half_net
+        lappend xs $bank_x
+      }
+    }
+    $half setLocation [expr {int([balance_mean $xs])}] $spine_y
+    $half setPlacementStatus PLACED
+  }
+}
