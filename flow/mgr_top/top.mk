@@ -22,12 +22,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-orfs-variable = $(shell $(TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 TOP_SYNTH_RESULTS = $(TOP_WORK)/orfs/results/asap7/mgr_top/base
 
-TOP_OPENROAD = cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen \
+TOP_OPENROAD_ENV = cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen \
   TOP_WORK=$(TOP_WORK) TOP_SDC=$(TOP_SDC) TOP_DONT_USE="$(TOP_DONT_USE)" \
   TOP_SYNTH_ODB=$(TOP_WORK)/1_synth.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLOW_LIBS="$(call top-orfs-variable,WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)" \
-  TOP_FAST_LIBS="$(call top-orfs-variable,BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)" \
-  openroad -threads $(TOP_THREADS) -no_splash -exit
+  TOP_FAST_LIBS="$(call top-orfs-variable,BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)"
+TOP_OPENROAD = $(TOP_OPENROAD_ENV) openroad -threads $(TOP_THREADS) -no_splash -exit
 
 # content hashes
 # A stage reruns when the content of its inputs changes, never for a date alone.
@@ -63,11 +63,12 @@ $(TOP_WORK)/grt.hash: $(TOP_SCRIPTS)/top_grt.tcl $(TOP_SCRIPTS)/top_images.tcl t
 $(TOP_WORK)/cts.hash: $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC) top-always
 	$(call top-hash,$(TOP_THREADS))
 
-# Detailed routing is most of the top's run time, so it gets more threads than the other stages.
+# Detailed routing is most of the top's run time, so it gets more threads than the other stages. The
+# count is given to its recipe alone: a target-specific variable would pass to the stages before it too,
+# and change their hashes.
 TOP_ROUTE_THREADS ?= 8
 $(TOP_WORK)/route.hash: $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
-$(TOP_WORK)/6_route.odb: TOP_THREADS = $(TOP_ROUTE_THREADS)
 
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
@@ -84,17 +85,17 @@ $(TOP_WORK)/1_synth.odb: $(TOP_WORK)/synth.hash
 define top-stage
 $(TOP_WORK)/$(1).odb: $(TOP_WORK)/$(2).hash $(TOP_WORK)/$(3).odb
 	@echo openroad $(4)
-	@$$(TOP_OPENROAD) $(TOP_SCRIPTS)/$(4) > $(TOP_WORK)/logs/$(1).log 2>&1 \
+	@$$(TOP_OPENROAD_ENV) openroad -threads $(5) -no_splash -exit $(TOP_SCRIPTS)/$(4) > $(TOP_WORK)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call top-stage,2_floorplan,floorplan,1_synth,top_floorplan.tcl))
-$(eval $(call top-stage,3_pdn,pdn,2_floorplan,top_pdn.tcl))
-$(eval $(call top-stage,4_place,place,3_pdn,top_place.tcl))
-$(eval $(call top-stage,5_grt,grt,4_place,top_grt.tcl))
-$(eval $(call top-stage,5_cts,cts,4_place,top_cts.tcl))
-$(eval $(call top-stage,6_route,route,5_cts,top_route.tcl))
-$(eval $(call top-stage,6_final,finish,6_route,top_finish.tcl))
+$(eval $(call top-stage,2_floorplan,floorplan,1_synth,top_floorplan.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,3_pdn,pdn,2_floorplan,top_pdn.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,4_place,place,3_pdn,top_place.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,5_grt,grt,4_place,top_grt.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,5_cts,cts,4_place,top_cts.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,6_route,route,5_cts,top_route.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top-stage,6_final,finish,6_route,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
