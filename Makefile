@@ -93,10 +93,12 @@ BANK_MACROS = fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64
 BANK_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(BANK_MACROS),$(ASAP7)/lef/$(macro).lef)
 BANK_CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.def
+# The stream follows the finish stage's database, which is written with its DEF: the DEF itself is a
+# by-product without a recipe, whose date did not always show a rerun of the finish stage.
+$(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(BANK_BUILD)/klayout.lyt --lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mgr_bank -rd in_def=$< -rd in_files="$(BANK_CELL_GDS)" \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mgr_bank -rd in_def=$(BANK_BUILD)/6_final.def -rd in_files="$(BANK_CELL_GDS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(BANK_BUILD)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BANK_BUILD)/logs/6_gds.log
 

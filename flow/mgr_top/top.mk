@@ -109,10 +109,10 @@ $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WO
 # The banks' own stream is merged in, and the memories inside them stay empty cells.
 TOP_LEFS = $(BANK_LEFS) $(BANK_VIEWS)/mgr_bank.lef
 TOP_CELL_GDS = $(BANK_CELL_GDS) $(TOP_ROOT)/build/mgr_bank/6_final.gds
-$(TOP_WORK)/6_final.gds: $(TOP_WORK)/6_final.def $(TOP_ROOT)/build/mgr_bank/6_final.gds $(BANK_VIEWS)/mgr_bank.lef
+$(TOP_WORK)/6_final.gds: $(TOP_WORK)/6_final.odb $(TOP_ROOT)/build/mgr_bank/6_final.gds $(BANK_VIEWS)/mgr_bank.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TOP_WORK)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_WORK)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mgr_top -rd in_def=$< -rd in_files="$(TOP_CELL_GDS)" \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mgr_top -rd in_def=$(TOP_WORK)/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP_WORK)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/logs/6_gds.log
 
