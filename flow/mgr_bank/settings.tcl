@@ -10,6 +10,10 @@ set bank_core_margin 1.08
 set macro_halo 1.0
 set pair_channel 8.0
 set back_gap 0.54
+# One M4 track between memories stacked in a column: the lower memory's top pins then lie 0.096 um from
+# the upper memory's wide M4 obstruction, where wide M4 needs 0.072 um (with the memories touching, the
+# list pointer's rd_out[0] pin could not be reached without a spacing marker).
+set stack_gap 0.048
 set tap_distance 25
 
 # Macro columns, west to east, each with the side its pins face and its macros from the top down. Lookup
@@ -45,8 +49,14 @@ set east_pins {
 # power grid
 set grid_top_layer M6
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4}
+# M5 straps at half the M6 pitch (2.688 um, on the 24 nm grid), so that each channel between memories
+# holds two pairs: the memories' clock buffers at the channel ends drew their current along 5.4 um of rail
+# through one via stack each, and the drop read 0.61% (VDD) and 0.89% (VSS) against 0.5%.
+set m5_strap {0.12 0.072 2.688}
 set m6_strap {0.288 0.096 5.4}
+# The memory grid's halo: with the placement halo of 1.0 um the first row's rail fell half inside it and
+# lost most of its via stacks to the denser M5 straps.
+set macro_grid_halo 0.5
 
 # placement
 set bank_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}

@@ -17,13 +17,11 @@ set row_height 0.27
 # Flops count at the area of their scan twins, since the swap follows at once and placement sees those.
 set cell_area 0.0
 set macro_area 0.0
-set macro_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        set macro_height [expr {max($macro_height, [$master getHeight] / double($dbu))}]
         continue
     }
     set name [$master getName]
@@ -94,8 +92,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macros
-# Pins face the channel or the logic, with read data turned north towards the logic.
-set band_top [expr {$core_bottom + $macro_height}]
+# Pins face the channel or the logic, with read data turned north towards the logic. The band is as tall
+# as its tallest column, stacked memories and their gap included.
+set band_height 0.0
+foreach column [concat $lookup_columns $copy_columns] {
+    set height [expr {-$stack_gap}]
+    foreach pattern [lindex $column 1] {
+        set height [expr {$height + [[[find_macro $pattern] getMaster] getHeight] / double($dbu) + $stack_gap}]
+    }
+    set band_height [expr {max($band_height, $height)}]
+}
+set band_top [expr {$core_bottom + $band_height}]
 set core_right [expr {$core_left + $core_width}]
 foreach {columns offsets group_left} [list \
         $lookup_columns $lookup_offsets $core_left \
@@ -112,10 +119,40 @@ foreach {columns offsets group_left} [list \
             set left [expr {$group_left + $x + ($face eq "east" ? $width - [$master getWidth] / double($dbu) : 0)}]
             place_macro -macro_name [$inst getName] -orientation $orientation \
                 -location [list $left [expr {$top - $height}]]
-            set top [expr {$top - $height}]
+            set top [expr {$top - $height - $stack_gap}]
         }
     }
 }
+
+# routing obstructions over the gaps between back-to-back columns
+# Those gaps face no memory pin and hold no cell, and the memories block M1 to M4 on both sides. With the
+# M5 straps there, a signal that dropped into a gap found its M4 end too close to a memory's obstruction
+# (6 spacing and 5 end-of-line markers along bitmap_way1's east edge), so M1 to M4 are closed over them
+# and signals cross the memory band on M5 and M6.
+set band_bottom $core_bottom
+set gap_obstructions 0
+foreach {columns offsets group_left} [list \
+        $lookup_columns $lookup_offsets $core_left \
+        $copy_columns $copy_offsets [expr {$core_right - $copy_width}]] {
+    set previous ""
+    set previous_right 0.0
+    foreach column $columns offset $offsets {
+        lassign $column face patterns
+        lassign $offset x width
+        set left [expr {$group_left + $x}]
+        if {$previous eq "west" && $face eq "east"} {
+            foreach layer {M1 M2 M3 M4} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    [expr {round($previous_right * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+                    [expr {round($left * $dbu)}] [expr {round($band_top * $dbu)}]
+            }
+            incr gap_obstructions
+        }
+        set previous $face
+        set previous_right [expr {$left + $width}]
+    }
+}
+puts "bank floorplan: M1 to M4 closed over $gap_obstructions back-to-back gaps"
 
 # pins
 source flow/scripts/bank_pins.tcl

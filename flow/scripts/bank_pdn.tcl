@@ -26,7 +26,7 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # The macros' supply pins run east to west on M4 under their obstruction, so the M5 straps that cross
 # them take them down.
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-    -halo [lrepeat 4 $macro_halo] -default
+    -halo [lrepeat 4 $macro_grid_halo] -default
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
