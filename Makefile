@@ -47,7 +47,7 @@ bank-synth: $(BANK_BUILD)/1_synth.v
 
 # ORFS names two targets in one Yosys rule, which a parallel make runs twice at once, so every ORFS run
 # goes without the jobserver.
-ORFS_SERIAL = $(filter-out -j% --jobserver%,$(MAKEFLAGS)) -j1
+ORFS_SERIAL = -j1 $(filter-out -j% --jobserver%,$(MAKEFLAGS))
 $(BANK_BUILD)/1_synth.v: MAKEFLAGS := $(ORFS_SERIAL)
 
 # bank floorplan, scan swap, power grid and placement
