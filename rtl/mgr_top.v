@@ -45,10 +45,7 @@ module mgr_top #(
     output [31:0] ring_out_data,
     input scan_en,
     input scan_mode,
-    // scan chains are stitched by the flow, so scan_in and the bank scan outputs have no reader here
-    /* verilator lint_off UNUSEDSIGNAL */
     input [9:0] scan_in,
-    /* verilator lint_on UNUSEDSIGNAL */
     output [9:0] scan_out
 );
 
@@ -95,14 +92,30 @@ wire [4*128-1:0] link_column;
 wire [127:0] holds_one;
 wire [127:0] holds_two;
 
-/* verilator lint_off UNUSEDSIGNAL */
+wire [8*5-1:0] bank_scan_in;
 wire [8*5-1:0] bank_scan_out;
-/* verilator lint_on UNUSEDSIGNAL */
 
 wire [8:0] ring_hop_valid;
 wire [9*32-1:0] ring_hop_data;
 
-assign scan_out = 10'd0;
+// scan chains
+// Chain k (0 to 7) runs through chains 0 to 3 of bank k, chain 8 through chain 4 of banks 0 to 3 and
+// chain 9 through chain 4 of banks 4 to 7. The flow stitches the top's own flops between each chain's
+// last bank and its scan_out.
+genvar bank;
+generate
+    for (bank = 0; bank < 8; bank = bank + 1) begin : gen_scan
+        assign bank_scan_in[bank*5 +: 4] = {bank_scan_out[bank*5 +: 3], scan_in[bank]};
+        if (bank % 4 == 0) begin : gen_head
+            assign bank_scan_in[bank*5 + 4] = scan_in[8 + bank / 4];
+        end else begin : gen_next
+            assign bank_scan_in[bank*5 + 4] = bank_scan_out[(bank - 1)*5 + 4];
+        end
+        assign scan_out[bank] = bank_scan_out[bank*5 + 3];
+    end
+endgenerate
+assign scan_out[8] = bank_scan_out[3*5 + 4];
+assign scan_out[9] = bank_scan_out[7*5 + 4];
 
 // resets
 mgr_reset_distribution u_reset_distribution (
@@ -234,7 +247,7 @@ mgr_bank u_bank0 (
     .ring_out_data(ring_hop_data[32 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[0 +: 5]),
     .scan_out(bank_scan_out[0 +: 5])
 );
 
@@ -270,7 +283,7 @@ mgr_bank u_bank1 (
     .ring_out_data(ring_hop_data[64 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[5 +: 5]),
     .scan_out(bank_scan_out[5 +: 5])
 );
 
@@ -306,7 +319,7 @@ mgr_bank u_bank2 (
     .ring_out_data(ring_hop_data[96 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[10 +: 5]),
     .scan_out(bank_scan_out[10 +: 5])
 );
 
@@ -342,7 +355,7 @@ mgr_bank u_bank3 (
     .ring_out_data(ring_hop_data[128 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[15 +: 5]),
     .scan_out(bank_scan_out[15 +: 5])
 );
 
@@ -378,7 +391,7 @@ mgr_bank u_bank4 (
     .ring_out_data(ring_hop_data[256 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[20 +: 5]),
     .scan_out(bank_scan_out[20 +: 5])
 );
 
@@ -414,7 +427,7 @@ mgr_bank u_bank5 (
     .ring_out_data(ring_hop_data[224 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[25 +: 5]),
     .scan_out(bank_scan_out[25 +: 5])
 );
 
@@ -450,7 +463,7 @@ mgr_bank u_bank6 (
     .ring_out_data(ring_hop_data[192 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[30 +: 5]),
     .scan_out(bank_scan_out[30 +: 5])
 );
 
@@ -486,7 +499,7 @@ mgr_bank u_bank7 (
     .ring_out_data(ring_hop_data[160 +: 32]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(5'd0),
+    .scan_in(bank_scan_in[35 +: 5]),
     .scan_out(bank_scan_out[35 +: 5])
 );
 
