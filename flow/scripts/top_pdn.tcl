@@ -10,13 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bump array
 # Each rail has a bump every 50 um in x and y, and the VSS array is offset by
 # half a pitch in both, so the bumps form a checkerboard. Pads are 16 um square.
-# The M8 and M9 straps repeat every 10 um, with VDD centred on multiples of 10
-# and VSS on odd multiples of 5, so every pad covers two straps of its own rail
-# in each direction.
+# The M8 and M9 straps repeat every 5 um per rail, so every pad covers two or
+# three straps of its own rail each way. At 1.6 um every 10 um the mesh left the
+# banks' centres, 25 um from the nearest bump, with the worst drop of the die.
 set bump_pitch 50.0
 set bump_pad 16.0
-set strap_pitch 10.0
-set strap_width 1.6
+set strap_pitch 5.0
+set strap_width 1.4
+set m7_pitch 10.0
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -30,8 +31,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 4 - $core_x}] -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+  -pitch $m7_pitch -offset [expr {$m7_pitch / 4 - $core_x}] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset [expr {$strap_pitch - $core_y}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
