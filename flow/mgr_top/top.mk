@@ -27,7 +27,7 @@ TOP_SYNTH_RESULTS = $(TOP_WORK)/orfs/results/asap7/mgr_top/base
 
 TOP_OPENROAD_ENV = cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen \
   TOP_WORK=$(TOP_WORK) TOP_SDC=$(TOP_SDC) TOP_DONT_USE="$(TOP_DONT_USE)" \
-  TOP_SYNTH_ODB=$(TOP_WORK)/1_synth.odb TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  TOP_SYNTH_ODB=$(TOP_WORK)/1_synth.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLOW_LIBS="$(call top-orfs-variable,WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)" \
   TOP_FAST_LIBS="$(call top-orfs-variable,BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)"
 TOP_OPENROAD = $(TOP_OPENROAD_ENV) openroad -threads $(TOP_THREADS) -no_splash -exit
@@ -66,16 +66,15 @@ $(TOP_WORK)/grt.hash: $(TOP_SCRIPTS)/top_grt.tcl $(TOP_SCRIPTS)/top_images.tcl t
 $(TOP_WORK)/cts.hash: $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC) top-always
 	$(call top-hash,$(TOP_THREADS))
 
+$(TOP_WORK)/route.hash: $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
+	$(call top-hash,$(TOP_THREADS))
+
 # Detailed routing is most of the top's run time, so it gets more threads than the other stages. The
 # count is given to its recipe alone: a target-specific variable would pass to the stages before it too,
 # and change their hashes.
 TOP_ROUTE_THREADS ?= 10
-# Detailed routing stops after its third iteration, so that the first full pass reaches GDS and sign-off
-# within a few hours: its first two iterations alone took about two hours on 8 threads on a loaded
-# machine. The markers that it leaves are counted by sign-off.
-TOP_DRT_END_ITER ?= 2
-$(TOP_WORK)/route.hash: $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
-	$(call top-hash,$(TOP_ROUTE_THREADS) $(TOP_DRT_END_ITER))
+$(TOP_WORK)/droute.hash: $(TOP_SCRIPTS)/top_droute.tcl top-always
+	$(call top-hash,$(TOP_ROUTE_THREADS))
 
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
@@ -101,7 +100,8 @@ $(eval $(call top-stage,3_pdn,pdn,2_floorplan,top_pdn.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,4_place,place,3_pdn,top_place.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,5_grt,grt,4_place,top_grt.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,5_cts,cts,4_place,top_cts.tcl,$(TOP_THREADS)))
-$(eval $(call top-stage,6_route,route,5_cts,top_route.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top-stage,6_grt,route,5_cts,top_route.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,6_route,droute,6_grt,top_droute.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top-stage,6_final,finish,6_route,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
@@ -128,7 +128,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-cts top-global-route top-route top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -136,6 +136,7 @@ top-place: $(TOP_WORK)/4_place.odb
 top-grt: $(TOP_WORK)/5_grt.odb
 top-ir: $(TOP_WORK)/reports/4_place_ir.rpt
 top-cts: $(TOP_WORK)/5_cts.odb
+top-global-route: $(TOP_WORK)/6_grt.odb
 top-route: $(TOP_WORK)/6_route.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 

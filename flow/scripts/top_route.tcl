@@ -51,11 +51,3 @@ gui::show "source $::images" false
 
 global_connect
 save_top 6_grt
-
-# detailed route
-detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $::env(TOP_WORK)/maze.log \
-  -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
-check_antennas -report_file $reports/6_route_antennas.rpt
-report_design_area
-
-save_top 6_route
