@@ -4,8 +4,59 @@ load_top $::env(TOP_WORK)/4_place.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Clock wires are estimated on M5, where the tree runs, since the platform's figure is for the thin layers.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with M6's figures. On the routed top of the first pass these matched the
+# extracted arrival best: the register mean came out 16 ps late (sd 13 ps) and the bank pins 8 ps late, where
+# M5's figures read 48 and 58 ps late and the platform's clock figure 172 and 240 ps (runs/top_route.rst).
+set_wire_rc -clock -layer M6
+
+# clock gates beside their registers
+# A gate that clocks many registers sits above a subtree of its own, so it is clocked one or two tree
+# levels before them while its enable is launched at their level: the descriptor buffers' head gates
+# (97 registers) missed setup by 54 ps at SS with 244 ps less than a cycle for their enables. A gate with
+# a tight enable is cloned, one clone for each group of at most gate_group registers, placed among them.
+set gate_group 24
+set gate_enable_slack 300
+estimate_parasitics -placement
+set gate_clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {[llength $sinks] <= $gate_group || $enable_slack > $gate_enable_slack} continue
+  set count [expr {int(ceil([llength $sinks] / double($gate_group)))}]
+  set located [lsort -integer -index 0 [lmap iterm $sinks {concat [[$iterm getInst] getLocation] $iterm}]]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $located [expr {$part * [llength $located] / $count}] \
+      [expr {($part + 1) * [llength $located] / $count - 1}]]
+    if {$part == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$part]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block [$gated_net getName]_clone$part]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr gate_clones
+    }
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    $clone setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $clone setPlacementStatus PLACED
+  }
+  puts [format "clock gates: %s (%d registers, enable slack %.1f ps) split in %d" [$gate getName] \
+    [llength $sinks] $enable_slack $count]
+}
+puts "clock gates: $gate_clones clones"
+detailed_placement -max_displacement {2000 400}
 
 # tree for the top's registers
 # The banks' clock pins are taken off the clock nets first: the tree builder puts macros on one tree with
@@ -48,6 +99,8 @@ foreach clock {core_clk ring_clk} {
   puts [format "balance: %s registers aimed at %.1f ps, banks at %.1f ps (%.1f ps of insertion in the bank)" \
     $clock $target [expr {$target - $insertion}] $insertion]
 
+  balance_pull [list balance_groups $clock gate] $target
+  balance_pull [list balance_groups $clock] $target
   balance_to_target [list balance_groups $clock gate] $target
   balance_to_target [list balance_groups $clock] $target
   balance_to_target [list balance_bank_groups $clock] [expr {$target - $insertion}] 5
