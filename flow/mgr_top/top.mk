@@ -76,6 +76,9 @@ TOP_ROUTE_THREADS ?= 10
 $(TOP_WORK)/droute.hash: $(TOP_SCRIPTS)/top_droute.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
+$(TOP_WORK)/eco.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco.tcl top-always
+	$(call top-hash,$(TOP_ROUTE_THREADS))
+
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
@@ -102,7 +105,15 @@ $(eval $(call top-stage,5_grt,grt,4_place,top_grt.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,5_cts,cts,4_place,top_cts.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,6_grt,route,5_cts,top_route.tcl,$(TOP_THREADS)))
 $(eval $(call top-stage,6_route,droute,6_grt,top_droute.tcl,$(TOP_ROUTE_THREADS)))
-$(eval $(call top-stage,6_final,finish,6_route,top_finish.tcl,$(TOP_THREADS)))
+# post-route repair
+# The routed database is extracted in a session of its own, and the repair reads that SPEF.
+$(TOP_WORK)/6_eco.odb: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_route.odb
+	@echo openroad top_extract.tcl top_eco.tcl
+	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_extract.tcl \
+	  > $(TOP_WORK)/logs/6_route_extract.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_route_extract.log; exit 1; }
+	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco.tcl \
+	  > $(TOP_WORK)/logs/6_eco.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco.log; exit 1; }
+$(eval $(call top-stage,6_final,finish,6_eco,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
@@ -128,7 +139,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-cts top-global-route top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-cts top-global-route top-route top-eco top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -138,6 +149,7 @@ top-ir: $(TOP_WORK)/reports/4_place_ir.rpt
 top-cts: $(TOP_WORK)/5_cts.odb
 top-global-route: $(TOP_WORK)/6_grt.odb
 top-route: $(TOP_WORK)/6_route.odb
+top-eco: $(TOP_WORK)/6_eco.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 
 # top views

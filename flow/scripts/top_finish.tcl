@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] top_load.tcl]
 set ::clock_tree_built 1
-load_top $::env(TOP_WORK)/6_route.odb
+load_top $::env(TOP_WORK)/6_eco.odb
 set block [ord::get_db_block]
 
 # fill

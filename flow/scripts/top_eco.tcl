@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] top_load.tcl]
+set ::clock_tree_built 1
+load_top $::env(TOP_WORK)/6_route.odb
+set block [ord::get_db_block]
+set reports $::env(TOP_WORK)/reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_WORK)/6_route.spef
+}
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
+global_route -start_incremental
+
+# repair on extracted wires
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_before.rpt
+report_worst_slack -min -digits 1 >> $reports/6_eco_before.rpt
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5
+
+# Only new and resized cells may move: the rest are locked while they are legalized, so that the router
+# has only their nets to redo.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/6_eco_antennas.rpt
+save_top 6_eco

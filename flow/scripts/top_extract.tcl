@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] top_load.tcl]
+load_top $::env(TOP_WORK)/6_route.odb
+
+# Extraction runs in a session of its own and the database is not written back, since extraction drops
+# the router's patches from the wires that it reads.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_WORK)/6_route.spef
