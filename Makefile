@@ -30,14 +30,18 @@ define stamp
 endef
 
 # bank synthesis
+# ORFS names two targets in one Yosys rule, which a parallel make runs twice at once, so every ORFS run
+# starts without the jobserver and without this make's flags: a flag word such as 'k' would be read
+# there as a target.
+ORFS_MAKE = MAKEFLAGS= $(MAKE) -j1
 $(BANK_BUILD)/stamps/synth: $(BANK_RTL) constraints/mgr_bank_func.sdc flow/mgr_bank/config.mk FORCE
 	$(call stamp,$(BANK_DONT_USE))
 
 $(BANK_BUILD)/1_synth.v: $(BANK_BUILD)/stamps/synth
 	@mkdir -p $(BANK_BUILD)/logs
-	$(MAKE) --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mgr_bank/config.mk WORK_HOME=$(BANK_ORFS) \
+	$(ORFS_MAKE) --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mgr_bank/config.mk WORK_HOME=$(BANK_ORFS) \
 		clean_synth > /dev/null
-	$(MAKE) --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mgr_bank/config.mk WORK_HOME=$(BANK_ORFS) \
+	$(ORFS_MAKE) --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mgr_bank/config.mk WORK_HOME=$(BANK_ORFS) \
 		BANK_RTL="$(BANK_RTL)" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BANK_DONT_USE)" synth \
 		> $(BANK_BUILD)/logs/1_synth.log
 	cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $@
@@ -45,10 +49,6 @@ $(BANK_BUILD)/1_synth.v: $(BANK_BUILD)/stamps/synth
 
 bank-synth: $(BANK_BUILD)/1_synth.v
 
-# ORFS names two targets in one Yosys rule, which a parallel make runs twice at once, so every ORFS run
-# goes without the jobserver.
-ORFS_SERIAL = -j1 $(filter-out -j% --jobserver%,$(MAKEFLAGS))
-$(BANK_BUILD)/1_synth.v: MAKEFLAGS := $(ORFS_SERIAL)
 
 # bank floorplan, scan swap, power grid and placement
 define bank_stage
@@ -141,7 +141,6 @@ clean-bank:
 # top level
 include flow/mgr_top/top.mk
 TOP_NETLIST = $(TOP_WORK)/1_synth.v
-$(TOP_WORK)/1_synth.odb: MAKEFLAGS := $(ORFS_SERIAL)
 $(TOP_NETLIST): $(TOP_WORK)/1_synth.odb
 	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $@
 

@@ -18,7 +18,7 @@ BANK_FAST_LIB ?= $(BANK_BUILD_VIEWS)/mgr_bank_fast.lib
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is given on the command line.
 TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/mgr_top/config.mk WORK_HOME=$(TOP_WORK)/orfs \
   VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(TOP_THREADS)
