@@ -132,6 +132,11 @@ top-picture: $(TOP_WORK)/4_place.odb $(TOP_SCRIPTS)/top_picture.tcl $(TOP_SCRIPT
 	@echo openroad top_picture.tcl
 	@$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_picture.tcl > $(TOP_WORK)/logs/picture.log 2>&1
 
+# routed picture, without the supply straps
+top-layout-picture: $(TOP_WORK)/6_final.odb $(TOP_SCRIPTS)/top_layout_picture.tcl
+	@echo openroad top_layout_picture.tcl
+	@$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_layout_picture.tcl > $(TOP_WORK)/logs/layout_picture.log 2>&1
+
 # static drop estimate on the placed database
 $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	@echo openroad top_ir.tcl
@@ -139,7 +144,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-cts top-global-route top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
