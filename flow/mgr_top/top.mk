@@ -181,3 +181,21 @@ $(TOP_ROOT)/signoff/mgr_top.power.toml: $(TOP_WORK)/3_pdn.odb
 
 .PHONY: top-power-sources
 top-power-sources: $(TOP_ROOT)/signoff/mgr_top.power.toml
+
+# unit breakdown
+# The top is synthesized flat, so its cells are counted by unit in a second mapping that keeps each
+# unit whole. A flat mapping in the same script gives the total to compare with.
+TOP_UNITS ?= $(TOP_WORK)/units
+TOP_PERIOD_PS := $(shell sed -n 's/^export ABC_CLOCK_PERIOD_IN_PS = //p' $(TOP_DIR)/config.mk)
+
+.PHONY: top-units
+top-units: $(TOP_ROOT)/scripts/top_units.tcl $(TOP_ROOT)/scripts/top_units.py $(TOP_RTL) $(TOP_DIR)/keep_registers.tcl
+	@mkdir -p $(TOP_UNITS)
+	@for flat in 0 1; do \
+	  echo "yosys top_units.tcl, flat $$flat"; \
+	  UNITS_OUT=$(TOP_UNITS) UNITS_FLAT=$$flat UNITS_RTL="$(TOP_RTL)" UNITS_DONT_USE="$(TOP_DONT_USE)" \
+	    UNITS_PERIOD_PS=$(TOP_PERIOD_PS) YOSYS_MAX_THREADS=1 \
+	    yosys -c $(TOP_ROOT)/scripts/top_units.tcl > $(TOP_UNITS)/yosys_flat$$flat.log 2>&1 \
+	    || { tail -20 $(TOP_UNITS)/yosys_flat$$flat.log; exit 1; }; \
+	done
+	@python3 $(TOP_ROOT)/scripts/top_units.py $(TOP_UNITS)
