@@ -446,12 +446,88 @@ Size
      - about 18,000
      - requirements; synthesis gives 20,622 cells at ``RQ_DEPTH`` 8 and 19,005 at 6
    * - ``mgr_top``
-     - about 46,000
-     - first synthesis: 46,228 cells and 11,682 flops besides the eight banks; the 8 descriptor buffers of ``DESC_DEPTH`` entries are the largest part, then the 128 egress credit counters and the per-port credit lookups of the merge
+     - about 47,000
+     - flat mapping: 46,827 cells and 11,810 flops besides the eight banks, by unit in the table below
 
 The planned size is corrected from synthesis, never met by padding or cutting the function.
 ``RQ_DEPTH`` is set to 6, the depth within 6 to 10 nearest the bank's planned size. Its 10
 lookup credits cover the longest lookup-credit loop (9 cycles), so the peak rate is
-unchanged. The top is more than twice the requirements' estimate of 17,500 cells, because
-each copy is buffered at the east end with all its variable fields (88 bits) for the whole
-copy-credit loop.
+unchanged.
+
+The top's cells by unit are given below. Each unit is mapped whole, with the units below it
+flattened into it, and the banks are black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - flops
+     - area (um²)
+     - mostly
+   * - request lane
+     - ``u_request_lane0``, ``u_request_lane1``
+     - 2,731 each
+     - 759 each
+     - 398.2 each
+     - four request slots of 187 bits and the multiplexer that reads out the issued slot
+   * - request crossbar
+     - ``u_request_crossbar``
+     - 5,000
+     - 792
+     - 596.6
+     - station and middle registers for both lanes' 179-bit requests, and the lane multiplexer at each of the eight bank taps
+   * - reset distribution
+     - ``u_reset_distribution``
+     - 67
+     - 26
+     - 10.9
+     - reset synchronizers and one tap per bank
+   * - link state
+     - ``u_link_state``
+     - 1,280
+     - 640
+     - 214.6
+     - 128 pin registers and their four column copies, kept as written, each flop with an inverter on its output
+   * - ring port
+     - ``u_ring_port``
+     - 137
+     - 67
+     - 22.8
+     - ring input and output registers
+   * - egress credits
+     - ``u_egress_credits``
+     - 7,237
+     - 897
+     - 928.6
+     - 128 six-bit credit counters with their update and level logic
+   * - response crossbar
+     - ``u_response_crossbar``
+     - 29,497
+     - 7,870
+     - 4,503.0
+     - eight descriptor buffers, each with nine 88-bit queue entries (6,336 flops in all), their read multiplexers and six 128-way lookups of credit and link state by head port
+   * - sum of units
+     -
+     - 48,680
+     - 11,810
+     - 7,072.8
+     -
+   * - flat mapping
+     -
+     - 46,827
+     - 11,810
+     - 6,960.9
+     -
+
+The figures are made by ``make top-units`` at commit ``97c8632``. It maps the RTL of the flow
+with the flow's slow-corner libraries, dont-use list and 941 ps target, once with the units
+kept and once flat. The flat mapping is 1,853 cells (4%) below the sum, since it can optimize
+and buffer across the units' boundaries. How that difference divides among the units is not
+known. The flops are the same in both. Neither run is the flow's own synthesis, which takes
+the banks from their Liberty view and was not counted again for these figures.
+
+The top is more than twice the requirements' estimate of 17,500 cells, and the response
+crossbar holds 61% of it (29,497 of 48,680 cells), because each copy is buffered at the east
+end with all its variable fields (88 bits) for the whole copy-credit loop.
