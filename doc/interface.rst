@@ -567,9 +567,14 @@ scan inputs must be 0 in functional mode.
    * - ``ring_rst_n`` low
      - ``ring_in_ready`` 0 and ``ring_out_valid`` 0 within 4 ring cycles; frames in flight or half taken are lost; a command taken but not performed is dropped; the refused bit is cleared
    * - ``ring_rst_n`` rises
-     - ``ring_in_ready`` rises within 12 ring cycles, and only once every ring node is out of reset
+     - ``ring_in_ready`` rises at the sixth rising edge of ``ring_clk`` after the release, once every ring node is out of reset
    * - ``ring_rst_n`` alone
      - lookups and descriptors go on; no write is invented or repeated
+
+The count starts at the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+which is edge 1. A rise inside the synchronizer's recovery and removal window may be
+taken one edge later, and ``ring_in_ready`` then rises at the seventh edge. It never rises
+before the sixth.
 
 The sender starts a frame only while ``ring_in_ready`` is 1, and sends again any frame
 that a ring reset cut. The core domain takes requests in the first cycle that

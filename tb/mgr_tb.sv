@@ -144,11 +144,15 @@ module mgr_tb;
 
   always @(posedge ring_clk) begin
     bench.ring_edge(ring_in_ready, ring_out_valid, ring_out_data);
-    ring_rst_n <= bench.drive_ring_rst_n;
     ring_in_valid <= bench.ring_next_valid;
     ring_in_data <= bench.ring_next_data;
     -> bench.ring_tick;
   end
+
+  // The ring reset moves at falling edges, so its release is clear of the synchronizer's recovery
+  // window and is taken at the next rising edge.
+  always @(negedge ring_clk)
+    ring_rst_n <= bench.drive_ring_rst_n;
 
   initial begin
     real limit_ns;

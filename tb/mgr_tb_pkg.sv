@@ -3,6 +3,7 @@ package mgr_tb_pkg;
   import mgr_model::*;
 
   localparam int RING_LATENCY = 18;
+  localparam int RING_READY_EDGE = 6;
   localparam int MAX_FRAMES = 16384;
   localparam int MAX_WRITES = 8192;
   localparam int MAX_GROUPS = 512;
@@ -435,11 +436,18 @@ package mgr_tb_pkg;
         if (ring_out_valid)
           fail("ring_out_valid is high during ring reset");
       end
+      // The release lies between edge ring_rise_cycle and the next, and each sample shows the
+      // value left by the edge before it.
       if (!ring_reset_on && ring_ready_pending) begin
-        if (ring_in_ready) begin
-          ring_ready_pending = 1'b0;
-        end else if (ring_cycle > ring_rise_cycle + 13) begin
-          fail("ring_in_ready did not rise within 12 ring cycles of release");
+        if (ring_cycle <= ring_rise_cycle + RING_READY_EDGE) begin
+          if (ring_in_ready) begin
+            fail($sformatf("ring_in_ready rose at ring edge %0d after release, not %0d",
+                           ring_cycle - ring_rise_cycle - 1, RING_READY_EDGE));
+            ring_ready_pending = 1'b0;
+          end
+        end else begin
+          if (!ring_in_ready)
+            fail($sformatf("ring_in_ready still low after ring edge %0d after release", RING_READY_EDGE));
           ring_ready_pending = 1'b0;
         end
       end else if (!ring_reset_on && !ring_in_ready) begin
