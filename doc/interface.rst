@@ -377,6 +377,8 @@ Order
      - only when the port holds two credits; otherwise one waits
    * - two buffered descriptors of different banks for different ports, each port holding a credit
      - both leave in one cycle
+   * - two buffered descriptors of different banks for one port, no other descriptor waiting, the port holding two credits returned at least three edges earlier and no descriptor sent to it at the edge before
+     - both leave at one edge, in either lane order
    * - a descriptor waiting on credits
      - holds its bank's later descriptors; other banks go on
    * - a lane whose oldest request waits on its bank

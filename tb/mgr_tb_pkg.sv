@@ -2685,6 +2685,7 @@ package mgr_tb_pkg;
       int second;
       int apart [8];
       int shared_port [8];
+      int paired [8];
       logic [127:0] row;
       bucket = free_bucket(1);
       race0 = new_group(1, bucket, 0, one_port(10), -1);
@@ -2703,6 +2704,7 @@ package mgr_tb_pkg;
       for (int bank = 0; bank < 8; bank++) begin
         apart[bank] = single_group(bank, 96 + bank);
         shared_port[bank] = single_group(bank, 104);
+        paired[bank] = single_group(bank, 112);
       end
       commit_and_flush();
       wait_cycles(20);
@@ -2771,6 +2773,36 @@ package mgr_tb_pkg;
             both_leave(apart[first_bank], apart[second_bank]);
             one_waits(shared_port[first_bank], shared_port[second_bank], apart[second_bank]);
           end
+
+      // two banks, one port holding two credits, every ordered pair
+      for (int first_bank = 0; first_bank < 8; first_bank++)
+        for (int second_bank = 0; second_bank < 8; second_bank++)
+          if (first_bank != second_bank)
+            pair_leaves(paired[first_bank], paired[second_bank]);
+    endtask
+
+    // Copies of two banks for port 112 reach the merge in one cycle, the port holding many
+    // credits and idle for some cycles before. Both must leave at one edge, on either lane. The
+    // first bank is served alone just before, so that over all ordered pairs the merge has last
+    // served either bank of a pair.
+    task pair_leaves(input int group_a, input int group_b);
+      int pair_a;
+      int pair_b;
+      wait_handle_done(send(0, plain_request(group_a)), 200);
+      wait_cycles(8);
+      pair_a = push_request(0, plain_request(group_a), 0, cycle + 4);
+      pair_b = push_request(1, plain_request(group_b), 0, cycle + 4);
+      wait_handle_done(pair_a, 200);
+      wait_handle_done(pair_b, 200);
+      if (!records.exists(pair_a) || !records.exists(pair_b))
+        return;
+      if (records[pair_a].accept_cycle != records[pair_b].accept_cycle)
+        fail($sformatf("bench: the requests to banks %0d and %0d were not accepted together",
+                       groups[group_a].bank, groups[group_b].bank));
+      else if (records[pair_a].first_cycle != records[pair_b].first_cycle)
+        fail($sformatf("copies of banks %0d and %0d to port 112, with two credits or more, left at cycles %0d and %0d",
+                       groups[group_a].bank, groups[group_b].bank, records[pair_a].first_cycle,
+                       records[pair_b].first_cycle));
     endtask
 
     // Port 104 holds one credit when copies of two banks wait for it, and the copy that left last
