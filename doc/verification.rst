@@ -62,13 +62,13 @@ has a watchdog and ends with ``BENCH PASS``.
      - ``rst_n`` alone in mid-traffic and inside a write stream; refused writes resent; a write and a lookup in the first cycle after release; VL queues holding slots across the reset
      - 
    * - ``test=ring_reset``
-     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``
+     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``; the release edge of ``ring_in_ready``
      - 
    * - ``test=write_stream``
      - one lookup per cycle to two banks while all their tables are written back to back
      - ``write_stream_lookups_per_cycle``
    * - ``test=table_race``
-     - a lookup and a write on one row; a port-table read and write of one row; both lanes on one bank; two lanes on one port with one credit; descriptors of every pair of banks for different ports with a credit each
+     - a lookup and a write on one row; a port-table read and write of one row; both lanes on one bank; two lanes on one port with one credit; descriptors of every pair of banks for different ports with a credit each, and for one port with two credits
      - 
 
 Results
@@ -115,18 +115,69 @@ twelve runs passed under the sign-off command at depth 8 (commit ``be16b5f``) an
 Coverage and mutants
 --------------------
 
-All runs together cover 100% of the RTL's lines (654 of 654) and branches (208 of 208),
-with no exclusions, by ``signoff run --only coverage``.
+All runs together cover 100% of the RTL's lines (656 of 656) and branches (208 of 208),
+with no exclusions, by ``signoff run signoff/mgr_top.toml -j 2 --only coverage`` on commit
+``9664d7b``.
 
 The first mutant run, on the bench of commit ``7f3ee46``, caught 26 of 30 mutants over all
 modules and 16 of 20 in control logic, which passes the bars (85% and 70%), and left eight
-survivors. The bench was then extended. A run during that work caught 28 of 30 and 20 of
-20, and a second draw (``--seed 2``) caught 27 of 30 and 18 of 20. The bench of commit
-``be16b5f`` catches three more of the second draw's survivors in local replays of the
-tool's mutated netlists, and has not had an official mutant run of its own in this record.
+survivors. The bench was then extended until four were left, two in each draw. Two of them
+showed outcomes that the interface left open, and the interface now states both: the
+release edge of ``ring_in_ready`` and the pairing of two copies for one port (the order
+table in :doc:`interface`). The bench checks the release edge at every ring reset, start-up
+included, and ``test=table_race`` sends one copy from each of two banks to port 112 for
+every ordered pair of banks.
 
-Four mutants cannot be caught at the ports as the interface stands, and are listed here as
-weaknesses of the bench:
+Both draws were run with ``signoff run signoff/mgr_top.toml -j 2 --only
+lock,design,bench,mutants``, adding ``--seed 2`` for the second draw. The runs before the
+change are of commit ``86561c6``, run from an export of the commit and so without
+``lock``. The runs after are of commit ``9664d7b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - commit
+     - all
+     - control
+     - survivors
+   * - first
+     - ``86561c6``
+     - 28 of 30 (93.3%)
+     - 20 of 20
+     - 7, 21
+   * - first
+     - ``9664d7b``
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - 7
+   * - second
+     - ``86561c6``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 16, 99
+   * - second
+     - ``9664d7b``
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - 16
+
+Mutant 21 leaves the first stage of the ring reset synchronizer
+(``u_reset_distribution.u_ring_sync.first_stage``) without a reset, so ``ring_in_ready``
+rises at the fifth ring edge after release. Each run checks the release at start-up and
+fails on it, and the report names ``test=link_down``::
+
+    BENCH FAIL link_down: ring_in_ready rose at ring edge 5 after release, not 6
+
+Mutant 99 holds ``next_two_left`` of bank 7's descriptor buffer at 0, so a freshly loaded
+head in bank 7 never offers the port's second credit. When the merge picks bank 7 first, the
+other bank's copy for the same port leaves two cycles later::
+
+    BENCH FAIL table_race: copies of banks 0 and 7 to port 112, with two credits or more,
+    left at cycles 22491 and 22489
+
+Two mutants cannot be caught at the ports, and are listed here as weaknesses of the bench.
+Both are clock-gate enables stuck at 1, which the tool's proof did not decide.
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +185,12 @@ weaknesses of the bench:
    * - mutant
      - effect
      - why no port check sees it
-   * - way-1 bitmap read register of bank 0 loaded every cycle (clock-gate enable stuck at 1)
+   * - 7, way-1 bitmap read register of bank 0 loaded every cycle
      - extra loads
      - the match uses that register only in the cycle after a real load, when both hold the same word
-   * - port-table read register of bank 7 loaded every cycle
+   * - 16 (second draw), port-table read register of bank 7 loaded every cycle
      - extra loads
      - as above
-   * - first stage of the ring reset synchronizer never reset
-     - the ring domain leaves reset one ring cycle sooner
-     - the interface gives only an upper bound for ``ring_in_ready``; an exact release edge would make it testable
-   * - a freshly loaded head in bank 7 does not pair with another bank's copy for the same port holding two credits
-     - one cycle later for that copy
-     - the interface does not require such a pair to leave in one cycle
 
 Netlist checks
 --------------
