@@ -173,9 +173,13 @@ does not measure them. ``make signoff`` runs them after the two sign-off runs.
    * - flat timing (``scripts/flat_timing.py``)
      - OpenSTA with both netlists linked flat, the top's SPEF and the bank's SPEF at each
        instance, the top's constraints of the mode plus the bank's memory derate and clock
-       crossing exceptions, one session per mode and corner
+       crossing exceptions, one session per mode and corner; for each bank the worst setup
+       and hold path to every endpoint from the top's registers and ports, from the bank to
+       them, and from the banks (ring hops and scan chains), written to
+       ``boundary_by_bank.csv``
      - negative setup or hold slack, an unconstrained endpoint, a cell without a timing
-       view, a loaded net without parasitics, or a bank left as a black box
+       view, a loaded net without parasitics, a bank left as a black box, or a bank
+       without a setup and a hold path from the top and to the top
    * - clock levels (``scripts/flat_timing.py --clock-levels``)
      - the same flat session; insertion delay at the top's registers, at each bank's
        registers and port registers, and the skew between each bank port register and the
@@ -189,8 +193,11 @@ Each check was seen to fail on a bad input: the scan check on a small bank with 
 ``SI`` (``tests/cases/scan_shift/mini_bank_broken.v``), the reset check on a small bank
 whose ``cpy_valid`` register has no reset (``tests/cases/reset_sim_cut_valid_reset.v``),
 flat timing and clock levels on a missing SPEF and on a bank netlist without the
-``mgr_bank`` module, and the latency check on a log without bank 6 and on one where bank 3
-takes 15 cycles (``tests/cases/latency_*.txt``).
+``mgr_bank`` module, flat timing on a small top whose second bank is connected to the first
+bank alone (``tests/cases/flat_timing/mini_top_detached.v``, without parasitics and with
+ideal clocks, which fails in all four sessions while ``mini_top.v`` passes), and the
+latency check on a log without bank 6 and on one where bank 3 takes 15 cycles
+(``tests/cases/latency_*.txt``).
 
 The reset check found ``cpy_last`` and ``cpy_drop`` unknown after reset on the placed bank,
 since both were registered without reset or qualification. They are now cleared while
@@ -199,6 +206,8 @@ since both were registered without reset or qualification. They are now cleared 
 The checks have these known limits. The scan shift check runs without delays, so it finds
 no hold fault, and it does not tell the two clocks apart, so a chain stitched on the wrong
 clock would pass. The reset check drives idle inputs only, and a memory model treats an
-unknown enable as low. In shift mode, flat timing holds every register's scan enable at 1
-in place of ``scan_en``, because OpenSTA keeps only the clock gates' conditional arc with
-``scan_en`` at 1, which the library gives for the falling edge alone.
+unknown enable as low. The boundary groups of flat timing count endpoints, one worst path
+each, and a path between two banks is counted only at the bank that captures it. In shift
+mode, flat timing holds every register's scan enable at 1 in place of ``scan_en``, because
+OpenSTA keeps only the clock gates' conditional arc with ``scan_en`` at 1, which the
+library gives for the falling edge alone.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import subprocess
 import sys
@@ -188,6 +189,76 @@ def timing_summary(sessions):
     return problems
 
 
+GROUPS = {"from_top": "from top", "to_top": "to top", "from_banks": "from banks"}
+
+
+def boundary_summary(sessions, options):
+    problems = []
+    rows = []
+    for session in sessions:
+        if session.error:
+            continue
+        try:
+            banks = int(session.results["banks"][0])
+            lines = [line.split() for line in session.results.get("boundary", [])]
+            if len(lines) != banks * len(GROUPS):
+                raise ValueError(f"{len(lines)} boundary groups for {banks} banks")
+            found = []
+            for line in lines:
+                if len(line) != 10 or line[1] not in GROUPS:
+                    raise ValueError(f"boundary line '{' '.join(line)}'")
+                bank, group, setup_count, setup, setup_start, setup_end, hold_count, hold, hold_start, hold_end = line
+                counts = [int(setup_count), int(hold_count)]
+                for count, slack in zip(counts, [setup, hold]):
+                    if (count == 0) != (slack == "-"):
+                        raise ValueError(f"boundary line '{' '.join(line)}'")
+                    if count:
+                        float(slack)
+                found.append([bank, session.mode, session.corner, GROUPS[group], setup_count, setup, hold_count, hold,
+                              f"{setup_start} to {setup_end}" if counts[0] else "",
+                              f"{hold_start} to {hold_end}" if counts[1] else ""])
+        except (KeyError, IndexError, ValueError) as error:
+            problems.append(f"{session.name}: boundary report can't be parsed ({error})")
+            continue
+        rows += found
+        # every bank must meet the top both ways, in setup and in hold
+        for row in found:
+            bank, group, setup_count, hold_count = row[0], row[3], int(row[4]), int(row[6])
+            if group != "from banks" and not (setup_count and hold_count):
+                problems.append(f"{session.name}: {bank} has no boundary path {group} "
+                                f"({setup_count} setup, {hold_count} hold endpoints)")
+
+    headers = ["bank", "mode", "corner", "group", "setup endpoints", "setup WNS (ps)", "hold endpoints",
+               "hold WNS (ps)", "worst setup path", "worst hold path"]
+    path = options.out / "boundary_by_bank.csv"
+    with open(path, "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(headers)
+        writer.writerows(sorted(rows, key=lambda row: (row[0], row[1], row[2] != "slow", row[3])))
+    if not rows:
+        problems.append("no boundary figures in any session")
+        return problems
+
+    print("Boundary paths of each bank: worst slack over the groups and sessions, and the fewest endpoints "
+          "of each group in a session (ps)")
+    for bank in sorted({row[0] for row in rows}):
+        own = [row for row in rows if row[0] == bank]
+        parts = []
+        for check, slack_column in (("setup", 5), ("hold", 7)):
+            timed = [row for row in own if row[slack_column] != "-"]
+            if timed:
+                worst = min(timed, key=lambda row: float(row[slack_column]))
+                parts.append(f"{check} {worst[slack_column]} ({worst[1]} {worst[2]}, {worst[3]})")
+            else:
+                parts.append(f"{check} -")
+        counts = ", ".join(f"{label} {min(int(row[4]) for row in own if row[3] == label)}"
+                           for label in GROUPS.values())
+        print(f"{bank}: {', '.join(parts)}; endpoints {counts}")
+    print(f"table {path}")
+    print()
+    return problems
+
+
 def clock_summary(sessions, options):
     problems = []
     unjudged = []
@@ -292,6 +363,7 @@ def main():
         problems, unjudged = clock_summary(sessions, options)
     else:
         problems = timing_summary(sessions)
+        problems += boundary_summary(sessions, options)
 
     for problem in problems:
         print(f"FAIL  {problem}")

@@ -243,6 +243,122 @@ foreach bank $banks {
     puts "flat bank_hold $name [join $end]"
 }
 
+# boundary paths of each bank
+# Each group takes the worst path to every endpoint, setup and hold in one search. Paths between two banks
+# (ring hops, scan chains) are counted at the bank that captures them.
+set bank_names [lmap bank $banks {get_full_name $bank}]
+
+proc bank_owner {name} {
+    if {[regexp {^([^/]+)/} $name -> first] && $first in $::bank_names} {
+        return $first
+    }
+    return ""
+}
+
+set top_starts [all_inputs -no_clocks]
+set bank_starts {}
+foreach pin [all_registers -clock_pins] {
+    set owner [bank_owner [get_full_name $pin]]
+    if {$owner eq ""} {
+        lappend top_starts $pin
+    } else {
+        dict lappend bank_starts $owner $pin
+    }
+}
+
+# sta crashes on the properties of a top-level port, so clock ports are taken from the clock sources.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bank_inputs {}
+set bank_outputs {}
+foreach bank $bank_names {
+    foreach pin [get_pins $bank/*] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            dict lappend bank_outputs $bank $pin
+            continue
+        }
+        if {$direction ne "input"} {
+            continue
+        }
+        set clock 0
+        foreach other [flat_net_pins $pin] {
+            if {![$other is_driver]} {
+                continue
+            }
+            if {[$other is_top_level_port]} {
+                set clock [expr {[get_full_name $other] in $clock_ports}]
+            } else {
+                set clock [get_property $other is_clock]
+            }
+        }
+        if {!$clock} {
+            lappend bank_inputs $pin
+        }
+    }
+    if {![dict exists $bank_starts $bank] || ![dict exists $bank_outputs $bank]} {
+        fail "$bank has no registers or no outputs, so it has no boundary"
+    }
+}
+
+# {bank group check} -> endpoint count, and -> {slack startpoint endpoint} of the worst path
+set boundary_count {}
+set boundary_worst {}
+proc tally {group capture_side ends {bank ""}} {
+    foreach end $ends {
+        set startpoint [get_full_name [get_property $end startpoint]]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set capture [bank_owner $endpoint]
+        if {$capture_side eq "bank"} {
+            set bank $capture
+        } elseif {$capture ne ""} {
+            continue
+        }
+        if {$bank eq ""} {
+            continue
+        }
+        set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
+        set slack [get_property $end slack]
+        set key [list $bank $group $check]
+        dict incr ::boundary_count $key
+        if {![dict exists $::boundary_worst $key] || $slack < [lindex [dict get $::boundary_worst $key] 0]} {
+            dict set ::boundary_worst $key [list $slack $startpoint $endpoint]
+        }
+    }
+}
+
+proc worst_per_endpoint {args} {
+    return [find_timing_paths -path_delay min_max -endpoint_path_count 1 -group_path_count 1000000 {*}$args]
+}
+
+set began [clock seconds]
+tally from_top bank [worst_per_endpoint -from $top_starts -through $bank_inputs]
+tally from_banks bank [worst_per_endpoint -from [concat {*}[dict values $bank_starts]] -through $bank_inputs]
+foreach bank $bank_names {
+    tally to_top top [worst_per_endpoint -from [dict get $bank_starts $bank] -through [dict get $bank_outputs $bank]] $bank
+}
+
+foreach bank $bank_names {
+    foreach group {from_top to_top from_banks} {
+        set line [list $bank $group]
+        foreach check {setup hold} {
+            set key [list $bank $group $check]
+            if {[dict exists $boundary_count $key]} {
+                lassign [dict get $boundary_worst $key] slack startpoint endpoint
+                lappend line [dict get $boundary_count $key] [format %.1f $slack] $startpoint $endpoint
+            } else {
+                lappend line 0 - - -
+            }
+        }
+        puts "flat boundary [join $line]"
+    }
+}
+puts "flat boundary_time [expr {[clock seconds] - $began}]"
+
 # report
 set report $::env(FLAT_REPORT)
 set wires [expr {$::env(FLAT_TOP_SPEF) eq "" ? "no parasitics" : "$::env(FLAT_TOP_SPEF), $::env(FLAT_BANK_SPEF)"}]

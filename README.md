@@ -90,7 +90,7 @@ which cover what the command does not measure:
 | `check-slvt` | `scripts/check_slvt.tcl` | SLVT share of each level, at most 25% |
 | `check-scan` | `scripts/scan_shift_sim.py` | a pattern shifted through every chain of the routed netlists (Verilator) |
 | `check-reset` | `scripts/reset_sim.py` | four-state reset of each domain in Icarus; no control output unknown after reset |
-| `check-flat` | `scripts/flat_timing.py` | flat timing of both netlists with extracted parasitics, each mode and corner |
+| `check-flat` | `scripts/flat_timing.py` | flat timing of both netlists with extracted parasitics, each mode and corner, and each bank's boundary paths (`boundary_by_bank.csv`) |
 | `check-clock-levels` | `scripts/flat_timing.py --clock-levels` | insertion delay and port-register skew across the levels |
 | `check-latency` | `scripts/check_latency.py` | the per-bank first-copy latency figures of the sign-off bench run |
 
