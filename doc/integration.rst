@@ -1,15 +1,15 @@
 Integration notes
 =================
 
-The resolver is handed to chip integration as the top ``mgr_top`` with eight copies of the
-hardened bank ``mgr_bank`` inside it. This chapter lists the views, the budgets the
-surroundings must meet, and the software procedures that the tables need. Ports and
-behaviour are in :doc:`interface`.
+``mgr_top`` is handed to chip integration as one hard block that holds eight placements of
+the hardened bank ``mgr_bank``. Ports, table layout and behaviour at the ports are defined
+in :doc:`interface`. The design is not signed off, and the items still open are listed at
+the end of this chapter.
 
 Views
 -----
 
-``make signoff`` builds every view from the repository; nothing in ``build/`` is committed.
+``make signoff`` builds every view from the repository. Nothing in ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,115 +17,603 @@ Views
    * - view
      - bank
      - top
-   * - synthesized netlist
-     - ``build/mgr_bank/1_synth.v``
-     - ``build/mgr_top/1_synth.v`` (banks as blocks)
-   * - routed database
-     - ``build/mgr_bank/6_final.odb``
-     - ``build/mgr_top/6_final.odb``
-   * - GDS
-     - ``build/mgr_bank/6_final.gds``
-     - ``build/mgr_top/6_final.gds``, with the bank's own stream merged
    * - routed netlist
      - ``build/mgr_bank/6_final.v``
-     - ``build/mgr_top/6_final.v``
+     - ``build/mgr_top/6_final.v`` (banks as instances)
    * - SPEF
      - ``build/mgr_bank/6_final.spef``
      - ``build/mgr_top/6_final.spef``, banks excluded
+   * - GDS
+     - ``build/mgr_bank/6_final.gds``
+     - ``build/mgr_top/6_final.gds``, with the bank's stream merged
    * - abstract LEF
      - ``build/mgr_bank/views/mgr_bank.lef``
      - ``build/mgr_top/views/mgr_top.lef``
-   * - Liberty, one corner per file
+   * - Liberty, one file per corner
      - ``build/mgr_bank/views/mgr_bank_{slow,typical,fast}.lib``
      - ``build/mgr_top/views/mgr_top_{slow,typical,fast}.lib``
-   * - pin order
+   * - pin placement
      - ``build/mgr_bank/pin_order.txt``
      - ``build/mgr_top/mgr_top.pins.tcl``
    * - constraints
      - ``constraints/mgr_bank_func.sdc``, ``constraints/mgr_bank_shift.sdc``
      - ``constraints/mgr_top_func.sdc``, ``constraints/mgr_top_shift.sdc``
 
-The memories have no layout in the kit, so their cells are empty in both streams. Timing
-through them rests on the fakeram's typical-only model, and every figure that depends on
-it is an estimate.
+The memories have no layout in the kit, so their cells are empty in both streams. Their
+timing comes from the fakeram's typical-only model, and every figure that depends on it is
+an estimate, marked (est.) below.
 
-Each Liberty corner is written in a session of its own from a copy of the SDC without a
-driving cell, because a session with several corners gives every view the slow
-clock-to-output, and a driving cell is counted into every arc.
+Outline and pins
+----------------
+
+The top is 689.742 x 416.340 um. The banks stand in two rows of four, 152.388 x 153.360 um
+each, with 10.044 um channels, a 20.034 um west strip and a 30.024 um east strip. The spine
+between the rows runs from y = 157.41 to 246.78 um, and a 16.2 um strip lies along the north
+edge. Banks 0 to 3 form the north row and are mirrored about the x axis, so every bank's
+pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um)
+     - pins
+   * - west
+     - M4
+     - y 157.41 to 246.78
+     - ``req0_*``, ``req1_*``
+   * - east
+     - M4
+     - y 157.41 to 246.78
+     - ``desc0_*``, ``desc1_*``, ``desc_credit_init``, ``credit_return``
+   * - north
+     - M5
+     - x 20.0 to 172.4 (over bank 0)
+     - ``ring_in_*``, ``ring_out_*``
+   * - north
+     - M5
+     - x 340.9 to 348.9
+     - ``core_clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - north
+     - M5
+     - x 352.9 to 416.9
+     - ``link_state``
+   * - north
+     - M5
+     - x 314.9 to 336.9
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+The south edge has no pins. The top routes signals on M1 to M7 and its supply on M8 and M9.
+The bank routes on M1 to M6, has all its pins on M5 along one edge, and ends its grid on M6.
+
+Clocks
+------
+
+Both clocks enter at the middle of the north edge. ``core_clk`` and ``ring_clk`` are
+asynchronous to each other, and in shift mode both run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func / shift
+     - insertion at SS
+     - run
+   * - ``core_clk``
+     - 941 ps / 10 ns
+     - top registers 497 to 646 ps (mean 543 ps) and bank registers 600 to 706 ps, with a spread of the eight bank means of 22.6 ps
+     - clock-level check on the extracted netlists, third pass of ``runs/top_route.rst`` (``86a0cf0``)
+   * - ``core_clk`` at the pins of ``u_bank0`` to ``u_bank7``
+     - 
+     - 420.5 to 439.2 ps from placement estimates
+     - balance step, second pass of ``runs/top_route.rst``
+   * - ``core_clk`` inside the bank
+     - 
+     - 187.6 ps (est.), the mean of the shortest and longest clock path of the routed bank's slow view, at most 243 ps
+     - second and third pass of ``runs/top_route.rst``
+   * - ``ring_clk``
+     - 5.0 ns / 10 ns
+     - top registers 617.9 to 681.3 ps (mean 651.6 ps) from placement estimates, and a spread of the eight bank means of 100.8 ps once extracted
+     - balance step, second pass, and the clock-level check of the third pass of ``runs/top_route.rst``
+   * - ``ring_clk`` at the pins of ``u_bank0`` to ``u_bank7``
+     - 
+     - 559.6 to 577.9 ps from placement estimates
+     - balance step, second pass of ``runs/top_route.rst``
+   * - ``ring_clk`` inside the bank
+     - 
+     - 83.2 ps (est.), as for ``core_clk``
+     - second pass of ``runs/top_route.rst``
+
+The top's tree was balanced on placement estimates, which put its registers about 84 ps
+later than extraction does, so on ``core_clk`` the banks' registers arrive about 90 ps
+after the top's.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each may be asserted
+at any time and must be held for at least 16 cycles of its own clock with that clock
+running. The block synchronizes each once in the north strip (asynchronous assertion,
+synchronous release) and carries it through equal register stages to every bank and to the
+top's own logic, so every register of a domain leaves reset at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen at the ports
+   * - ``rst_n`` falls
+     - ``reqN_ready`` and ``descN_valid`` 0, ``desc_credit_init`` 1, within 4 cycles
+   * - ``rst_n`` rises
+     - ``reqN_ready`` rises and ``desc_credit_init`` falls within 16 cycles
+   * - ``ring_rst_n`` falls
+     - ``ring_in_ready`` and ``ring_out_valid`` 0 within 4 ring cycles
+   * - ``ring_rst_n`` rises
+     - ``ring_in_ready`` rises within 12 ring cycles, once every ring node has left reset
+
+A reset of one domain leaves the other running and the tables unchanged. While
+``desc_credit_init`` is 1, ``credit_return`` is ignored. After it falls, each VL queue
+announces the slots that are free at that moment and then returns one credit per drained
+descriptor. The sender on the ring starts a frame only while ``ring_in_ready`` is 1, and
+resends a frame cut by a ring reset. At power-up both resets are asserted and released,
+the tables are written over the ring once ``ring_in_ready`` is 1 (a bank refuses writes
+while its core domain is in reset), and lookups start after that.
 
 Bank port budgets
 -----------------
 
-Every functional bank port is registered at its pin. The bank keeps 40% of each period
-between a pin and its register, and the top keeps 60% for its own logic and wire, in all
-eight placements.
+Every functional bank port is registered at its pin on the bank's side, so each port path
+is one top register, the top's logic and wire, and the bank's pin-to-register stage. The
+period is shared at one ratio in all eight placements. The top keeps 60% as the bank's
+input and output delay, and the bank keeps the rest less the setup uncertainty (28 ps). The delays count from the mean clock arrival at the bank's registers, so the
+insertion delay cancels and what the top must also carry is the skew between the bank's
+registers and its own. The minimum delays are 0, so every bank input meets hold by its own
+pin-to-register delay.
+
+The top's share was estimated from the floorplan at SS with the 5% late derate. A wire
+repeated with BUFx4 every 100 to 150 um takes 1.12 ps/um on the flow's average signal
+layer and 0.86 ps/um on M7, and an ``SDFHx1`` has a clock-to-output of 67 ps and a setup
+time of 42 ps (``scripts/wire_delay.tcl``). Distances run from the bank's pin span to the
+farthest place where the top unit that it talks to can stand (the Top section of
+:doc:`spec`), across half the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - input delay (max)
-     - output delay (max)
-   * - ``lkp_*``, ``cpy_credit``, ``link_state``, ``rst_n``
-     - 0.565 ns
-     - 
-   * - ``lkp_credit``, ``cpy_*``
-     - 
-     - 0.565 ns
+     - dir
+     - mode
+     - bank
+     - top
+     - reason
+   * - ``lkp_*`` (180)
+     - in
+     - func
+     - 348 ps
+     - 565 ps
+     - Driven by the west station (columns 0 and 1) or the mid station (columns 2 and 3) through the tap's lane mux. Up to about 310 um, so about 365 ps of wire plus 67 ps and one gate.
+   * - ``lkp_credit``
+     - out
+     - func
+     - 348 ps
+     - 565 ps
+     - Taken by the credit counters at the west end (columns 0 and 1) or the mid station's credit register, up to about 310 um away, and then by the counters' adder.
+   * - ``cpy_*`` (89)
+     - out
+     - func
+     - 348 ps
+     - 565 ps
+     - Taken by the response mid station (columns 0 and 1) or the descriptor buffer entries at the east end (columns 2 and 3). Up to about 265 um, so about 310 ps plus 42 ps of setup.
+   * - ``cpy_credit``
+     - in
+     - func
+     - 348 ps
+     - 565 ps
+     - Driven by the descriptor buffer's credit register, through the mid station for columns 0 and 1, up to about 285 um away.
+   * - ``link_state`` (128)
+     - in
+     - func
+     - 348 ps
+     - 565 ps
+     - Driven by the column register in the north strip and dropped on M7 across the north row. About 285 um to the south row, so about 330 ps with the register.
+   * - ``rst_n``
+     - in
+     - func
+     - 348 ps
+     - 565 ps
+     - Driven by the reset tap on the spine, under 60 um away. Hold limits it, because the banks' registers arrive late.
    * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
-     - 3.0 ns
-     - 3.0 ns
-   * - scan ports, functional mode
+     - in, out
+     - func
+     - 1,972 ps
+     - 3,000 ps
+     - On ``ring_clk``. The hops run bank to bank with no top register, so the two banks' shares leave about 1.0 ns for a wire of about 160 um between neighbours in a row and 90 um from bank 3 to bank 7. The hop from bank 4 to the ring port is 250 to 390 um on M7, under 0.4 ns.
+   * - ``scan_*``
+     - in, out
+     - func
+     - 60% of the period less 28 ps
      - 40% of the period
-     - 40% of the period
-   * - every port, shift mode
-     - 4.0 ns
-     - 4.0 ns
+     - Static in functional mode. ``scan_en`` drives the clock gates' test enables and the scan flops directly, without a register at the pin, so the bank keeps the larger share.
+   * - every port
+     - in, out
+     - shift
+     - 5,972 ps
+     - 4,000 ps
+     - Both clocks at 10 ns. The longest hop runs from a bank's last core chain to the first top flop of its chain, which can stand anywhere on the die (at most about 1,100 um, about 1.3 ns). Hold limits the bank-to-bank hops of chains 8 and 9.
 
-The minimum delays are 0. The budgets count from the mean clock arrival at the bank's
-registers, so each bank's insertion delay cancels and what remains at the top is its tree's
-skew between banks. The north row is the same netlist mirrored about the x axis, so pin
-order and pin-to-register wires are the same in every placement.
+The bank's budgets are its own constraints: ``set_input_delay`` and ``set_output_delay``
+of 0.6 x 941 ps on ``lkp_*``, ``cpy_*``, ``link_state`` and ``rst_n``, 0.6 x 5.0 ns on the
+ring ports, 0.4 of the period on the scan ports in functional mode, and 0.4 x 10 ns on every
+port in shift mode, all with a minimum of 0. The estimates leave about 100 ps of the top's
+565 ps for the lookup ports and the lookup credit, and more for the others. The 90 ps by
+which the banks' ``core_clk`` registers trail the top's costs the bank outputs that much
+and gives it to the inputs. Hold is the tighter side: at the banks' reset inputs the flat
+run missed hold by up to 111 ps (third pass of ``runs/top_route.rst``), and on ``ring_clk``
+the bank means spread over 101 ps, which every bank-to-bank ring hop and scan hop must
+cover.
 
-Against the current top floorplan (700 x 421 um, 10 um channels, 89 um spine) the longest
-top-side paths take about 190 ps (lookup taps, up to 105 um of wire), 210 ps (bank 2's copy
-bus to the east end, about 250 um) and 260 ps (``link_state`` dropped on M7 to the south
-row, about 260 um) of the 565 ps. At the bank's placement the worst input pin to register
-takes 43 ps of the bank's 376 ps, and the worst register to output pin 212 ps. These are
-estimates from placement with ideal clocks.
+Eight placements
+~~~~~~~~~~~~~~~~
 
-Clocks and resets
------------------
+Figures from ``boundary_by_bank.csv`` of ``make check-flat`` on the final netlists, the
+worst of the bank's groups (from the top, to the top, from other banks). No run has been
+made yet, so the table is empty.
 
-``core_clk`` and ``ring_clk`` enter at the north edge. Both resets may be asserted at any
-time and must be held for at least 16 cycles of their own clock with the clock running.
-The block synchronizes them itself. ``desc_credit_init`` tells the VL queues when to
-announce their free slots, and ``ring_in_ready`` tells the ring's sender when it may start
-a frame.
+.. list-table::
+   :header-rows: 1
 
-Power
------
-
-The IR-drop budget is shared between the levels, since their drops add: 0.5% in the bank
-and 1.5% at the top. The bank's grid ends on M6, and the top's grid on M8 and M9 reaches
-down to it. Static drop uses these macro powers: ``fakeram_256x128`` 1.2 mW,
-``fakeram7_256x34`` and ``fakeram7_256x32`` 0.5 mW, ``fakeregfile_128x64`` 0.6 mW.
+   * - bank instance
+     - mode
+     - corner
+     - worst setup slack
+     - worst hold slack
+     - run
+   * - ``u_bank0``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank0``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank0``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank0``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank1``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank1``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank1``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank1``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank2``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank2``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank2``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank2``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank3``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank3``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank3``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank3``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank4``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank4``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank4``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank4``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank5``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank5``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank5``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank5``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank6``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank6``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank6``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank6``
+     - shift
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank7``
+     - func
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank7``
+     - func
+     - fast
+     - 
+     - 
+     - 
+   * - ``u_bank7``
+     - shift
+     - slow
+     - 
+     - 
+     - 
+   * - ``u_bank7``
+     - shift
+     - fast
+     - 
+     - 
+     - 
 
 Software
 --------
 
-Tables have no reset. After power-up every row that a lookup can reach is written over the
-ring before lookups start: the status rows of every bucket (valid clear), then each group
-as below. A bank takes one command at a time, so software sends a write, reads its status
-until busy is clear, and resends a refused command. Writes to different banks may overlap.
+Tables are written over the register ring on ``ring_clk`` and have no reset, so every row
+that a lookup can reach must be written before lookups start: the status rows of every
+bucket with valid clear, then each group. Words are 32 bits, taken at each edge where
+``ring_in_valid`` is 1, and every frame returns on ``ring_out_*`` 18 ring cycles later with
+its result field filled in.
 
-To change a group:
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - words
+     - use
+   * - write (opcode 1)
+     - header with position, table and row, then four data words, bits 31:0 first
+     - one table row
+   * - fence (opcode 2)
+     - header
+     - completes once every lookup that passed the bank's memories before it has sent its last descriptor
+   * - status (opcode 3)
+     - header and one word
+     - returns busy (bit 0), core reset (bit 1) and refused (bit 2)
+
+Ring positions 0 to 7 name banks 0, 1, 2, 3, 7, 6, 5 and 4. A bank holds one command at a
+time and refuses a write or fence while it is busy or its core domain is in reset, so
+software sends a command, polls status until busy is clear, and resends a refused command.
+Commands to different banks may overlap.
+
+A group is changed in this order:
 
 #. write its way's status row with valid clear,
-#. send a fence to the bank and read its status until busy is clear,
-#. rewrite the way's tag, bitmap, pointer and MLID list entries,
+#. send a fence to the bank and poll until busy is clear,
+#. rewrite the way's tag, bitmap, list pointer and MLID list entries,
 #. write the status row with valid set.
 
-The fence completes only once every lookup that passed the bank's memories before it has
-sent its last descriptor, however long egress credits hold them, so no copy of the old
-group reads the new list.
+The fence waits for lookups however long egress credits hold them, so no copy of the old
+group reads the new list. A way that fails memory test is retired by writing its status
+with valid 0 and member 1, and such a way never matches.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. In
+functional mode both must be 0. Every functional flop is an ``SDFH`` scan flop, whose
+output is inverted, so a chain inverts at every cell. The reset synchronizers are not on
+a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - order from ``scan_in`` to ``scan_out``
+     - flops
+   * - ``k`` = 0 to 7
+     - ``core_clk``
+     - chains 0 to 3 of bank ``k``, then a share of the top's core flops
+     - 7,891 (4 x about 1,606 in the bank, 1,466 at the top)
+   * - 8
+     - ``ring_clk``
+     - chain 4 of banks 0 to 3, then the top's ring flops
+     - 950 (4 x 218, 78)
+   * - 9
+     - ``ring_clk``
+     - chain 4 of banks 4 to 7
+     - 872 (4 x 218)
+
+The chain lengths are those of the scan shift check in the first pass of
+``runs/top_route.rst``, where chains 0 to 7 have an odd number of inversions and chains 8
+and 9 an even number. The third pass shifted all ten chains (64,950 flops) on the final
+netlists. The banks' chains are wired in the RTL (``rtl/mgr_top.v``), and the top's flops
+are stitched once its clock tree is built.
+
+Power
+-----
+
+The grid is fed from a checkerboard of 16 um bumps on M9, a bump every 50 um for each
+rail: VDD at x = 25 to 675 um and y = 25 to 375 um (112 bumps), VSS at x = 50 to 650 um
+and y = 50 to 400 um (104 bumps). M8 and M9 straps repeat every 10 um, and the banks' M6
+supply pins join the top's M7 straps that cross them.
+
+The static drop is shared between the levels, since their drops add. The limits are 0.5%
+in the bank and 1.5% at the top, 2.0% in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - ``fakeram_256x128`` (five per bank)
+     - 1.2 mW
+     - macro power in the bank's limits
+   * - ``fakeram7_256x34``, ``fakeram7_256x32``
+     - 0.5 mW each
+     - as above
+   * - ``fakeregfile_128x64``
+     - 0.6 mW
+     - as above
+   * - bank power on the workload
+     - 40.6 mW, 34.4 mW of it in the memories (est.)
+     - first bank sign-off run, ``runs/bank_route.rst``
+   * - bank static drop
+     - 0.61% VDD, 0.89% VSS (6.2 mV), limit 0.5%
+     - bank rebuild, ``runs/bank_route.rst`` (``b7ad699``)
+   * - top static drop
+     - 1.95% VDD (13.7 mV at ``u_bank0``), 2.09% VSS (14.6 mV at ``u_bank6``), limit 1.5%
+     - top sign-off run, third pass of ``runs/top_route.rst`` (``86a0cf0``)
+
+A trial of the bank with M5 straps at half pitch read 0.35% (VDD) and 0.33% (VSS). Those
+straps are in the bank's flow, but no full build has measured them yet.
+
+Open items
+----------
+
+Each item below stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - item
+     - state
+   * - bank
+     - static drop
+     - 0.61% and 0.89% against 0.5%, at the memories' clock buffers
+   * - bank
+     - routing
+     - one M4 spacing marker beside the status memory
+   * - top
+     - clocks
+     - port-register skew 103 ps against 47 ps on ``core_clk`` at SS
+   * - top
+     - slack
+     - setup -54.4 ps at SS at the descriptor buffers' head clock gates, hold -32.2 ps at FF at ``u_bank4/ring_rst_n``, from the bank's views
+   * - top
+     - flat timing and clock levels
+     - setup -123.7 ps at SS, and hold -111.4 ps at SS and -97.1 ps at FF at the banks' ring reset registers, with a ``core_clk`` port-register pair 218.7 ps from the mean skew against 50 ps
+   * - top
+     - electrical
+     - 48 pins over the 320 ps slew limit at SS
+   * - top
+     - static drop
+     - 1.95% and 2.09% against 1.5%
+   * - top
+     - routing, DRC, LVS
+     - 938 markers and 30 shorts left where detailed routing stopped after three iterations, 3,976 n-wells without a tap
+   * - top
+     - equivalence
+     - the banks' 40 scan inputs, wired in the RTL since and not yet compared again, and 5 registers whose next states are undecided
+   * - both
+     - record
+     - the bank has no passing run, so the top's level check waits, and ``make signoff`` has not run in one go
