@@ -595,7 +595,7 @@ Each item below stands in ``signoff/pending`` with its figure.
      - one M4 spacing marker beside the status memory
    * - top
      - clocks
-     - port-register skew 103 ps against 47 ps on ``core_clk`` at SS
+     - port-register skew 103 ps against 47 ps on ``core_clk`` at SS, and clock slew up to 136 ps against 60 ps at TT on 55 pins
    * - top
      - slack
      - setup -54.4 ps at SS at the descriptor buffers' head clock gates, hold -32.2 ps at FF at ``u_bank4/ring_rst_n``, from the bank's views
