@@ -201,7 +201,7 @@ def boundary_summary(sessions, options):
         try:
             banks = int(session.results["banks"][0])
             lines = [line.split() for line in session.results.get("boundary", [])]
-            if len(lines) != banks * len(GROUPS):
+            if len(lines) != banks * len(GROUPS) or len({tuple(line[:2]) for line in lines}) != len(lines):
                 raise ValueError(f"{len(lines)} boundary groups for {banks} banks")
             found = []
             for line in lines:
