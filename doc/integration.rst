@@ -542,8 +542,8 @@ Power
 
 The grid is fed from a checkerboard of 16 um bumps on M9, a bump every 50 um for each
 rail: VDD at x = 25 to 675 um and y = 25 to 375 um (112 bumps), VSS at x = 50 to 650 um
-and y = 50 to 400 um (104 bumps). M8 and M9 straps repeat every 10 um, and the banks' M6
-supply pins join the top's M7 straps that cross them.
+and y = 50 to 400 um (104 bumps). M8 and M9 straps, 1.4 um wide, repeat every 5 um for each
+rail, and the banks' M6 supply pins join the top's M7 straps that cross them.
 
 The static drop is shared between the levels, since their drops add. The limits are 0.5%
 in the bank and 1.5% at the top, 2.0% in all.
