@@ -34,9 +34,19 @@ expect {abs($utilization - $bank_utilization) <= 0.01} \
 # Every macro lies in the band along the south edge with its read data turned north, and its pin edge faces
 # either a channel shared with a macro that faces back, or the logic. Back to back is allowed only behind.
 expect {[llength $macros] == 8} "[llength $macros] macros placed"
+# The band is as tall as its tallest column: the memories that share an x span, stacked with
+# stack_gap between them.
 set band_top [$core yMin]
 foreach macro $macros {
-    set band_top [expr {max($band_top, [$core yMin] + [[$macro getMaster] getHeight])}]
+    set box [$macro getBBox]
+    set column_height [expr {-[ord::microns_to_dbu $stack_gap]}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]} {
+            set column_height [expr {$column_height + ([$other_box yMax] - [$other_box yMin]) + [ord::microns_to_dbu $stack_gap]}]
+        }
+    }
+    set band_top [expr {max($band_top, [$core yMin] + $column_height)}]
 }
 set overlaps 0
 set outside 0
