@@ -267,3 +267,63 @@ memory's obstruction, and 11 M4 markers (6 spacing, 5 end-of-line) appeared alon
 memory's east edge. Routing obstructions on M3 and M4 over the gaps between back-to-back
 memory columns, which hold no cells, are the next thing to try. The trial's scan, reset and
 floorplan checks were not run.
+
+Strap plan and gap obstructions in the flow (clean ``make signoff``)
+--------------------------------------------------------------------
+
+The 11 M4 markers of the trial lay where nets dropped into the 0.54 um gap behind
+``bitmap_way1``, between two memory columns that stand back to back. That gap faces no memory
+pin and holds no cell, and the memories block M1 to M4 on both sides, so any M4 wire there
+ends beside a wide obstruction. The flow now closes M1 to M4 over both back-to-back gaps with
+routing obstructions (``bank floorplan: M1 to M4 closed over 2 back-to-back gaps``), keeps the
+half-pitch M5 straps and the 0.5 um grid halo, and stacks memories one M4 track apart
+(commit ``a937202``).
+
+The bank was built from an empty folder by the ``make signoff`` run of commit ``a0c7ca3``
+(synthesis to views in 44 minutes on 8 threads, 33 of them in routing). Detailed routing
+converged in seven iterations (10,083, 1,574, 1,142, 21, 7, 7, 0 violations). The sign-off
+run read::
+
+    PASS  ir           drop/VDD 0.34857 % (at most 0.5), 2.44 mV at clkbuf_memory_3 (61.344, 1.89)
+                       drop/VSS 0.32443 % (at most 0.5), 2.27 mV at clkbuf_memory_3 (61.344, 1.62)
+    FAIL  electrical   slew/func/SS 1 pins over; worst u_lookup_tables.bitmap_way0[117]$_DFF_P_/SI 0.3228 ns (at most 0.32)
+    SIGNOFF FAIL mgr_bank (not signed off): 25 passed; failed: routing, ir, electrical; open: record
+
+Routing and drop failed only because their pending rows had nothing left to excuse, and the
+rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rebuild (``b7ad699``)
+     - trial
+     - clean run (``a0c7ca3``)
+   * - static drop, VDD / VSS
+     - 0.61% / 0.89%
+     - 0.35% / 0.33%
+     - 0.35% / 0.32%
+   * - routing markers
+     - 1
+     - 11
+     - 0
+   * - setup / hold slack (SS / FF)
+     - +7.6 / +3.3 ps
+     - +25.8 / +1.2 ps
+     - +6.7 / +3.3 ps
+   * - pins over the slew limit
+     - 0
+     - not read
+     - 1 (322.8 ps)
+   * - cell area
+     - 12,405 um\ :sup:`2`, 55%
+     - not read
+     - 12,416 um\ :sup:`2`, 55%
+
+The one slew miss is a scan hop: ``u_result_queue.entry[3].data[272]`` at (116.7, 99.9) um
+drives the scan input of ``u_lookup_tables.bitmap_way0[117]`` at (60.9, 51.3) um, about
+104 um away, straight from its SDFHx1 output. The repair after global route had the pin
+inside its 15% margin, and the extracted wire reads slower. It stands in ``signoff/pending``
+until the bank gets the post-route repair stage on extracted wires that the top now has
+(``flow/scripts/top_eco.tcl``), which must first be seen to route only the nets it touches.
+
