@@ -212,3 +212,54 @@ check-clock-levels: $(BANK_FINAL).v $(BANK_FINAL).spef $(TOP_FINAL).v $(TOP_FINA
 # The per-bank latency figures come from the bench run of the top's sign-off.
 check-latency:
 	python3 scripts/check_latency.py build/signoff/mgr_top
+
+# hand-off to chip integration
+# Every view is copied from its level's build, so what integration takes over is what was built and timed. The
+# kit has one set of extraction rules, so each level hands off its one SPEF for every timing corner. While the
+# top is not built, HANDOFF_LEVELS=mgr_bank writes and reads back the bank's part alone.
+HANDOFF = build/handoff
+HANDOFF_LEVELS ?= mgr_bank mgr_top
+HANDOFF_THREADS = 2
+handoff-modes = $(patsubst constraints/$(1)_%.sdc,%,$(wildcard constraints/$(1)_*.sdc))
+.PHONY: handoff handoff-readback
+
+define handoff-copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+handoff-files.$(firstword $(subst /, ,$(1))) += $(HANDOFF)/$(1)
+endef
+
+# bank
+$(eval $(call handoff-copy,mgr_bank/mgr_bank.gds,$(BANK_FINAL).gds))
+$(eval $(call handoff-copy,mgr_bank/mgr_bank.lef,$(BANK_VIEWS)/mgr_bank.lef))
+$(foreach corner,slow typical fast,\
+	$(eval $(call handoff-copy,mgr_bank/mgr_bank_$(corner).lib,$(BANK_VIEWS)/mgr_bank_$(corner).lib)))
+$(eval $(call handoff-copy,mgr_bank/mgr_bank.v,$(BANK_FINAL).v))
+$(eval $(call handoff-copy,mgr_bank/mgr_bank.spef,$(BANK_FINAL).spef))
+$(foreach mode,$(call handoff-modes,mgr_bank),\
+	$(eval $(call handoff-copy,mgr_bank/mgr_bank_$(mode).sdc,constraints/mgr_bank_$(mode).sdc)))
+handoff-run.mgr_bank = $(BANK_FINAL).odb $(BANK_BUILD)/stamps/finish
+
+# top, with its eight banks inside
+$(eval $(call handoff-copy,mgr_top/mgr_top.gds,$(TOP_FINAL).gds))
+$(eval $(call handoff-copy,mgr_top/mgr_top.lef,$(TOP_WORK)/views/mgr_top.lef))
+$(foreach corner,slow typical fast,\
+	$(eval $(call handoff-copy,mgr_top/mgr_top_$(corner).lib,$(TOP_WORK)/views/mgr_top_$(corner).lib)))
+$(eval $(call handoff-copy,mgr_top/mgr_top.v,$(TOP_FINAL).v))
+$(eval $(call handoff-copy,mgr_top/mgr_top.spef,$(TOP_FINAL).spef))
+$(foreach mode,$(call handoff-modes,mgr_top),\
+	$(eval $(call handoff-copy,mgr_top/mgr_top_$(mode).sdc,constraints/mgr_top_$(mode).sdc)))
+handoff-run.mgr_top = $(TOP_FINAL).odb $(TOP_WORK)/finish.hash
+
+# manifest
+# It is written on every call, since the commit and the state of the tree can change without any view.
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(handoff-files.$(level)))
+	python3 scripts/handoff_manifest.py --out $(HANDOFF) \
+		$(foreach level,$(HANDOFF_LEVELS),--level $(level) $(handoff-run.$(level)))
+
+# read-back
+# It reads what the hand-off folder holds against its manifest, and rebuilds nothing.
+handoff-readback:
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --out build/handoff_readback \
+		--levels $(HANDOFF_LEVELS) --threads $(HANDOFF_THREADS)
