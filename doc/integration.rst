@@ -53,6 +53,78 @@ Each Liberty corner is written in a session of its own from a copy of the SDC wi
 driving cell, because a session with several corners gives every view the slow
 clock-to-output, and a driving cell is counted into every arc.
 
+Hand-off
+~~~~~~~~
+
+``make handoff`` copies the views that chip integration takes over into ``build/handoff``,
+one folder per level, after bringing both levels' builds up to date. The top's views
+describe the top with its eight banks inside, as one block for the chip to place. Its
+netlist instantiates ``mgr_bank``, whose netlist, SPEF and Liberty are in the bank's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff/LEVEL/``
+     - copied from
+   * - GDS
+     - ``LEVEL.gds``
+     - ``6_final.gds``
+   * - abstract LEF
+     - ``LEVEL.lef``
+     - ``views/LEVEL.lef``
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``views/``
+   * - routed netlist
+     - ``LEVEL.v``
+     - ``6_final.v``
+   * - SPEF
+     - ``LEVEL.spef``
+     - ``6_final.spef``
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/``
+
+The kit has one set of extraction rules, so each level has one SPEF, and it serves the
+slow, typical and fast corners alike. The constraints source the sign-off command's
+``sdc.tcl`` for the mean clock arrival that the port budgets count from, so they must be
+read where that file is installed.
+
+The target also writes ``manifest.json`` and a readable copy, ``manifest.txt``, with
+``scripts/handoff_manifest.py``. They give every view's level, kind, corner or mode, size and
+sha256, the commit of the tree with a flag when tracked files differ from it, and for each
+level the run: its final database with date and sha256, and the content stamp of its
+finish stage. The manifest fails on a missing, empty or unexpected file.
+``HANDOFF_LEVELS=mgr_bank`` writes the bank's part alone.
+
+``make handoff-readback`` reads the folder back against its manifest and rebuilds nothing.
+Each view is read in a fresh tool session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reads
+     - reports
+   * - KLayout, one per level
+     - GDS
+     - cell count, top cell and its box
+   * - OpenROAD, one per level
+     - tech LEF, the level's LEF and its three Liberty corners, with
+       ``tests/cases/handoff/LEVEL_shell.v``
+     - the block placed in a floorplan of its own, every LEF pin with its layer and a
+       Liberty port at each corner, the clock-to-output arc to ``cpy_valid`` (bank) or
+       ``desc0_valid`` (top)
+   * - OpenSTA, one per mode and corner
+     - netlist, SPEF, the mode's SDC, the cell Liberty and, for the top, the bank's
+     - worst setup and hold slack beside the sign-off run's figures from
+       ``build/signoff/LEVEL/report.json``
+
+The read-back fails on a file that is missing or differs from the manifest, a tool error,
+a driven net without parasitics, a register without a clock, or a report without its
+figures. Reports and logs are written to ``build/handoff_readback``.
+
 Bank port budgets
 -----------------
 

@@ -97,6 +97,12 @@ which cover what the command does not measure:
 Each of these was seen to fail on a bad input (`tests/cases/`), as recorded in
 `doc/verification.rst`.
 
+`make handoff` copies what chip integration takes over into `build/handoff`: each level's
+GDS, LEF, Liberty at three corners, routed netlist, SPEF and mode constraints, with a
+manifest of their sizes, sha256, commit and run. `make handoff-readback` reads every view
+back in a fresh tool session and prints the worst slack beside the sign-off run's
+(`doc/integration.rst`).
+
 Tools, all installed on the machine and none fetched: OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, and the
 machine's `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` counts as
