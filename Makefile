@@ -223,10 +223,12 @@ HANDOFF_THREADS = 2
 handoff-modes = $(patsubst constraints/$(1)_%.sdc,%,$(wildcard constraints/$(1)_*.sdc))
 .PHONY: handoff handoff-readback
 
+# A copy is compared with its source on every call, since a damaged copy is newer than its source and a
+# date alone would keep it.
 define handoff-copy
-$(HANDOFF)/$(1): $(2)
+$(HANDOFF)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s $$< $$@ || { echo cp $$< $$@; cp $$< $$@; }
 handoff-files.$(firstword $(subst /, ,$(1))) += $(HANDOFF)/$(1)
 endef
 
