@@ -192,6 +192,9 @@ flat timing and clock levels on a missing SPEF and on a bank netlist without the
 ``mgr_bank`` module, and the latency check on a log without bank 6 and on one where bank 3
 takes 15 cycles (``tests/cases/latency_*.txt``).
 
+The hand-off's manifest failed on a missing Liberty corner, and its read-back on a cut LEF
+and on a view that differs from the manifest (``runs/handoff.rst``).
+
 The reset check found ``cpy_last`` and ``cpy_drop`` unknown after reset on the placed bank,
 since both were registered without reset or qualification. They are now cleared while
 ``cpy_valid`` is low, and the interface says so.
