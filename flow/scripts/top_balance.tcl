@@ -198,38 +198,6 @@ proc balance_to_target {groups_script target {tolerance 8} {step 40} {rounds 12}
   puts "balance: stopped after $rounds rounds"
 }
 
-# Moves the clock input of each group whose mean arrival lies more than tolerance ps after target up to the
-# input of the buffer that drives it, one level a round. The tree builder leaves a few groups a level or
-# two deeper than the rest (repair buffers on long wires near the die's edge), and those set the skew
-# that no delay at the early groups can remove.
-proc balance_pull {groups_script target {tolerance 8} {rounds 4}} {
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    detailed_placement -max_displacement {2000 400}
-    estimate_parasitics -placement
-    set pulled 0
-    dict for {pin arrivals} [uplevel #0 $groups_script] {
-      if {[balance_mean $arrivals] - $target <= $tolerance} continue
-      if {[string match split:* $pin]} {
-        set pin [balance_input_pin [$block findInst [string range $pin 6 end]]]
-      }
-      set slash [string last / $pin]
-      set load [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-      set driver [[$load getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      set upper [[[$driver getInst] findITerm A] getNet]
-      if {$upper eq "NULL"} continue
-      $load disconnect
-      $load connect $upper
-      incr pulled
-    }
-    puts [format "balance: pull round %d, target %.1f ps, %d groups moved up a level" $round $target $pulled]
-    if {$pulled == 0} {
-      return
-    }
-  }
-}
-
 proc balance_report {label groups} {
   set means {}
   set all {}

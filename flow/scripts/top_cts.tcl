@@ -95,12 +95,15 @@ foreach clock {core_clk ring_clk} {
   set bank_groups [balance_bank_groups $clock]
   balance_report "$clock bank pins on the trunk" $bank_groups
   set latest_bank [tcl::mathfunc::max {*}[concat {*}[dict values $bank_groups]]]
-  set target [expr {max($target, $latest_bank + $insertion + 5)}]
+
+  # The trunk loads the clock's port net and the legalizer has moved cells since, so the registers'
+  # arrivals are measured again before the target is set.
+  set groups [balance_groups $clock]
+  balance_report "$clock registers beside the trunk" $groups
+  set target [expr {max([balance_target $groups], $latest_bank + $insertion + 5)}]
   puts [format "balance: %s registers aimed at %.1f ps, banks at %.1f ps (%.1f ps of insertion in the bank)" \
     $clock $target [expr {$target - $insertion}] $insertion]
 
-  balance_pull [list balance_groups $clock gate] $target
-  balance_pull [list balance_groups $clock] $target
   balance_to_target [list balance_groups $clock gate] $target
   balance_to_target [list balance_groups $clock] $target
   balance_to_target [list balance_bank_groups $clock] [expr {$target - $insertion}] 5
