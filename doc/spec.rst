@@ -33,15 +33,46 @@ There are two modes. In ``func`` both scan inputs are 0. In ``shift`` both clock
 at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the scan chains shift.
 
 ``core_clk`` enters at the middle of the north edge and is carried to the centre of the
-spine, which is the root of the top's register tree. The eight bank clock pins are taken off
-that tree and hang on a trunk of their own along the spine's centre line: a root buffer on
-the clock port's net and one buffer for each half of the die, each driving its four banks.
-The top's register tree is balanced by hand after the tree builder: each clock gate, then
-each leaf driver, gets a chain of delay buffers that brings its registers' mean arrival at
-SS to a common target, and each bank's pin gets a chain that brings it to that target less
-the bank's own insertion delay (the mean of the minimum and maximum clock tree paths of its
-slow timing view), so the banks' registers meet the top's. ``ring_clk`` has its own tree and
-trunk, built the same way (``flow/scripts/top_balance.tcl``).
+spine, which is the root of the top's register tree (BUFx12 root and branches, clustered
+leaves). The eight bank clock pins are taken off that tree and hang on a trunk of their own
+along the spine's centre line: a root buffer on the clock port's net and one buffer for each
+half of the die, each driving its four banks. Once the trunk is in, the top's register tree
+is balanced by hand: each clock gate, then each leaf driver, gets a chain of BUFx2 delay
+cells that brings its registers' mean arrival at SS to a common target (the latest group
+mean, leaving out the latest 2% of groups), and each bank's pin gets a chain that brings it
+to that target less the bank's own insertion delay (the mean of the minimum and maximum clock
+tree paths of its slow timing view), so the banks' registers meet the top's. ``ring_clk``
+has its own tree and trunk, built the same way (``flow/scripts/top_balance.tcl``). Clock
+wires are estimated with M6's resistance and capacitance, which read the routed top's
+register arrivals within 16 ps of extraction (``runs/top_clock.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top registers at SS
+     - bank pins at SS
+     - bank insertion
+     - delay cells
+   * - ``core_clk``
+     - group means 596 to 649 ps, mean 613 ps
+     - 431 to 436 ps
+     - 187.9 ps
+     - 870 for both clocks
+   * - ``ring_clk``
+     - group means 600 to 618 ps, mean 610 ps
+     - 524 to 544 ps
+     - 79.5 ps
+     - 
+
+These are the estimates of the clock tree stage of the clean run (``runs/top_clock.rst``);
+the extracted figures of the routed top are in that record.
+
+A clock gate with more than 24 registers and less than 300 ps of enable slack on ideal
+clocks is cloned before the tree is built, one clone for each group of at most 24 registers
+placed at the group's centre, so that the gate is clocked at its registers' own level. The
+descriptor buffers' head gates and six of the request slot gates are cloned this way (74
+clones).
 
 Clock gates are ICG cells with a test enable, behind the wrapper ``mgr_clock_gate``, with
 ``scan_en`` on the test enable. They gate the wide register groups: the bank's read-data
