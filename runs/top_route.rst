@@ -1,8 +1,63 @@
 Top clock tree and routing
 =========================
 
-Three passes of the top past placement, on the RTL of commit ``6ea27f8``. Setup is at SS and
-hold at FF in functional mode, from OpenROAD's estimates unless said otherwise.
+Four passes of the top past placement. The first three are on the RTL of commit ``6ea27f8``,
+the fourth on ``86561c6``, which wires the banks' scan chains in the top's RTL. Setup is at SS
+and hold at FF in functional mode, from OpenROAD's estimates unless said otherwise.
+
+Fourth pass: the make signoff run
+---------------------------------
+
+Stage scripts of commit ``c8cb514``, in the folder of the ``make signoff`` run
+(``make_signoff.rst``), with the bank built there from an empty folder. Changes since the
+third pass: the clock estimate on M6's figures, clock gates with tight enables cloned, the
+balance target taken after the banks' trunk (``top_clock.rst``), the top's flops stitched
+after the banks' chains, M8 and M9 straps every 5 um, detailed routing as a stage of its own
+with the router's full iterations, and a post-route repair stage on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold buffers
+     - overflow
+     - area with banks
+   * - clock tree, chains, setup and hold repair
+     - -117.8
+     - -5,370
+     - 
+     - 4,676
+     - 
+     - 196,594 um\ :sup:`2`, 69%
+   * - global route, design, setup and hold repair
+     - -92.8
+     - -12,758
+     - -15.0
+     - 2,777
+     - 0
+     - 196,864 um\ :sup:`2`, 69%
+
+After the tree, setup repair started from -221.3 ps at a clone of buffer 7's head gate. The
+enable path from ``u_response_crossbar.gen_buffer[3].u_buffer.head_descriptor[81]`` runs
+through 14 cells in 810 ps, and its launching register is clocked at 772.3 ps at SS (two
+tree levels below its own gate's clone), while the capturing clone's clock pin sees 588.6
+ps: the clone sits at its registers' leaf level but still above the subtree that the tree
+builder puts under each gate, so cloning alone did not move the gate's clock to its
+registers'. The second worst end is ``scan_out[7]``, at -170.5 ps: the last flop of that
+chain's share (``u_egress_credits.returned[54]``) lies far from the scan pins, and eleven
+repair buffers carry its output there against an output delay of 376.4 ps. The share is to
+end at its end nearer the chain's scan_out pin in the next pass.
+
+Hold buffers did not fall: 7,453 in two stages, against 6,985 in the second pass. Global
+route used 13.39% of the resources with no overflow after 10 extra iterations, and the
+congestion map (``mgr_top_grt_congestion.png``) still shows the spine's hot spot east of its
+centre. The repair after global route left nine pins over the slew limit, among them a scan
+input driven straight from a bank's ``scan_out`` pin across the spine (947.7 ps at
+``u_request_crossbar.station_request1[46]/SI``) and the BUFx2 cells of the balance chains
+(up to 351.3 ps).
 
 Third pass: to GDS and sign-off
 -------------------------------
