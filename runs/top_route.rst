@@ -55,8 +55,10 @@ Hold buffers did not fall: 7,453 in two stages, against 6,985 in the second pass
 route used 13.39% of the resources with no overflow after 10 extra iterations, and the
 congestion map (``mgr_top_grt_congestion.png``) still shows the spine's hot spot east of its
 centre. The repair after global route left nine pins over the slew limit, among them a scan
-input driven straight from a bank's ``scan_out`` pin across the spine (947.7 ps at
-``u_request_crossbar.station_request1[46]/SI``) and the BUFx2 cells of the balance chains
+input 249 um from its driver (947.7 ps at ``u_request_crossbar.station_request1[46]/SI``,
+driven by ``place23638`` at the north edge, the last of the placement's repair buffers that
+carry a bank's ``scan_out`` to its port, since the stitching joins the first top flop after
+that chain rather than at the bank's pin) and the BUFx2 cells of the balance chains
 (up to 351.3 ps).
 
 Third pass: to GDS and sign-off
