@@ -18,17 +18,17 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, 6ea27f8 (runs/bank_route.rst) |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run of `make signoff`, c8cb514 (runs/make_signoff.rst) |
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
 | bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI from e680ba4 |
-| mutants caught, top | 85% all, 70% control | 93% (28 of 30), 100% (20 of 20) | CI trial of e680ba4 |
+| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), in each of two draws | `signoff --only lock,design,bench,mutants`, default and `--seed 2`, 9664d7b (doc/verification.rst) |
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
-| bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6, 22,897 placed with tree, buffers and taps | bank sign-off run, 6ea27f8 |
-| top cells | about 17,500 (plan 21,000) | 46,228 besides the banks | top synthesis, runs/top_place.rst, 6a39828 |
-| bank setup and hold, routed | not negative in every mode and corner | setup +7.6 ps at SS, hold +3.3 ps at FF, both modes | bank sign-off run of the rebuild, b7ad699 (runs/bank_route.rst) |
-| bank slew, routed | at most 320 ps at SS | 288 ps, no pin over | as above |
-| bank static drop | at most 0.5% | 0.89% (VSS), 0.61% (VDD) | bank sign-off run of the rebuild, b7ad699; open |
+| bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
+| top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
+| bank setup and hold, routed | not negative in every mode and corner | setup +6.7 ps at SS, hold +3.3 ps at FF, both modes | bank sign-off run of `make signoff`, c8cb514 (runs/bank_route.rst) |
+| bank slew, routed | at most 320 ps at SS | one pin at 322.8 ps, a 104 um scan hop | as above; open |
+| bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
 | top setup at SS, placed | WNS no worse than -47 ps | +0.2 ps, TNS 0, with scan flops (ideal clocks, placed bank's Liberty) | runs/top_place.rst run 4, 6ea27f8 |
 | top setup and hold, routed | not negative in every mode and corner | setup -54.4 ps at SS (187 endpoints, the descriptor buffers' head clock gates), hold -32.2 ps at FF (185 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 86a0cf0 (runs/top_route.rst, third pass); open |
 | flat timing across the levels | not negative | setup -123.7 ps at SS, hold -111.4 ps at SS and -97.1 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 86a0cf0; open |
