@@ -534,6 +534,25 @@ made yet, so the table is empty.
      - 
      - 
 
+Latency by bank
+---------------
+
+The first copy of a lookup leaves the descriptor lanes a fixed number of ``core_clk`` cycles
+after the lookup is accepted, the same at every bank. The testbench measures it at each
+bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - first-copy latency (cycles)
+   * - ``u_bank0`` to ``u_bank7``
+     - 12 each
+
+Run: ``signoff run signoff/mgr_top.toml --only lock,design,bench,coverage,mutants`` of
+``make test`` on commit ``c8cb514`` (figures ``bench_first_copy_latency_bank0`` to
+``_bank7``).
+
 Software
 --------
 
