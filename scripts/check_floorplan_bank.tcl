@@ -34,9 +34,19 @@ expect {abs($utilization - $bank_utilization) <= 0.01} \
 # Every macro lies in the band along the south edge with its read data turned north, and its pin edge faces
 # either a channel shared with a macro that faces back, or the logic. Back to back is allowed only behind.
 expect {[llength $macros] == 8} "[llength $macros] macros placed"
+# The band is as tall as its tallest column, stacked memories and the gaps between them included.
+set stack_spacing [expr {round($stack_gap * [$block getDefUnits])}]
 set band_top [$core yMin]
 foreach macro $macros {
-    set band_top [expr {max($band_top, [$core yMin] + [[$macro getMaster] getHeight])}]
+    set box [$macro getBBox]
+    set height [expr {-$stack_spacing}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+            set height [expr {$height + [[$other getMaster] getHeight] + $stack_spacing}]
+        }
+    }
+    set band_top [expr {max($band_top, [$core yMin] + $height)}]
 }
 set overlaps 0
 set outside 0
