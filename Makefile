@@ -60,7 +60,7 @@ $(BANK_BUILD)/$(4).odb: $(BANK_BUILD)/stamps/$(1)
 	BANK_NETLIST=$(BANK_BUILD)/1_synth.v $(OPENROAD) flow/scripts/bank_$(1).tcl > $(BANK_BUILD)/logs/$(4).log
 endef
 
-$(eval $(call bank_stage,floorplan,$(BANK_BUILD)/1_synth.v constraints/mgr_bank_func.sdc,flow/scripts/bank_pins.tcl,2_1_floorplan))
+$(eval $(call bank_stage,floorplan,$(BANK_BUILD)/1_synth.v constraints/mgr_bank_func.sdc,flow/scripts/bank_pins.tcl flow/scripts/pin_order.tcl flow/mgr_bank/pin_order.tsv,2_1_floorplan))
 $(eval $(call bank_stage,scan,$(BANK_BUILD)/2_1_floorplan.odb,,2_2_scan))
 $(eval $(call bank_stage,pdn,$(BANK_BUILD)/2_2_scan.odb,,2_3_pdn))
 $(eval $(call bank_stage,place_global,$(BANK_BUILD)/2_3_pdn.odb,,3_1_place_gp))

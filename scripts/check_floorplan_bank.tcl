@@ -2,7 +2,10 @@
 expect {$max_route_layer eq [limit mgr_bank top_layer]} "signal routing stops at $max_route_layer, the limit is [limit mgr_bank top_layer]"
 expect {$grid_top_layer eq [limit mgr_bank top_supply_layer]} "power grid stops at $grid_top_layer, the limit is [limit mgr_bank top_supply_layer]"
 expect {$bank_utilization == 0.52} "starting utilization is set to $bank_utilization"
-expect {$pin_layer in {M4 M5}} "pins are set on $pin_layer"
+source flow/scripts/pin_order.tcl
+set pin_order [read_pin_order flow/mgr_bank/pin_order.tsv]
+set pin_layers [lsort -unique [lmap span [dict values [dict get $pin_order spans]] {dict get $span layer}]]
+expect {[llength $pin_layers] == 1 && $pin_layers in {M4 M5}} "pins are set on [join $pin_layers { and }]"
 check_layers [limit mgr_bank top_layer] [limit mgr_bank top_supply_layer]
 
 read_bank_liberty slow
@@ -141,7 +144,7 @@ foreach bterm [$block getBTerms] {
             if {[$box yMax] != [$die yMax]} {
                 incr off_edge
             }
-            if {[[$box getTechLayer] getName] ne $pin_layer} {
+            if {[[$box getTechLayer] getName] ni $pin_layers} {
                 incr wrong_layer
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -155,7 +158,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 expect {$off_edge == 0} "$off_edge signal pins off the north edge"
-expect {$wrong_layer == 0} "$wrong_layer signal pins off $pin_layer"
+expect {$wrong_layer == 0} "$wrong_layer signal pins off [join $pin_layers { and }]"
 expect {$lookup_east_of_divide == 0} "$lookup_east_of_divide lookup pins east of the memory divide"
 expect {$copy_west_of_divide == 0} "$copy_west_of_divide copy pins west of the memory divide"
 

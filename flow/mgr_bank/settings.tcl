@@ -29,22 +29,8 @@ set copy_columns {
     {east {*.u_port_table.u_macro}}
     {west {*.u_list.u_macro}}
 }
-set pin_layer M5
-set pin_size {0.024 0.192}
-set pin_pitch_min 0.192
 
-# Pins on the north edge, west to east. The lookup and copy groups divide the edge where the memory
-# groups divide, and core_clk sits by the divide.
-set west_pins {
-    ring_in_valid ring_in_data ring_out_valid ring_out_data ring_clk ring_rst_n
-    scan_en scan_mode scan_in scan_out
-    link_state
-    lkp_valid lkp_bucket lkp_pkey lkp_sl lkp_src_port lkp_handle lkp_mgid lkp_credit
-    rst_n core_clk
-}
-set east_pins {
-    cpy_credit cpy_valid cpy_port cpy_vl cpy_sl cpy_dlid cpy_slid cpy_vcrc cpy_handle cpy_last cpy_drop cpy_count
-}
+# pin order, layers and spacing are in pin_order.tsv
 
 # power grid
 set grid_top_layer M6
