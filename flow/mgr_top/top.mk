@@ -7,6 +7,8 @@ TOP_THREADS ?= 6
 TOP_RTL ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/design.json))
 TOP_SDC ?= $(TOP_ROOT)/constraints/mgr_top_func.sdc
+TOP_PIN_ORDER ?= $(TOP_ROOT)/flow/mgr_top/pin_order.tsv
+BANK_PIN_ORDER ?= $(TOP_ROOT)/flow/mgr_bank/pin_order.tsv
 # The top is built and its own views are written against the routed bank's views. CI's early check of
 # the top's synthesis gives BANK_BUILD_VIEWS the bank's early views instead (Makefile).
 BANK_VIEWS ?= $(TOP_ROOT)/build/mgr_bank/views
@@ -27,6 +29,7 @@ TOP_SYNTH_RESULTS = $(TOP_WORK)/orfs/results/asap7/mgr_top/base
 
 TOP_OPENROAD_ENV = cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen \
   TOP_WORK=$(TOP_WORK) TOP_SDC=$(TOP_SDC) TOP_DONT_USE="$(TOP_DONT_USE)" \
+  TOP_PIN_ORDER=$(TOP_PIN_ORDER) BANK_PIN_ORDER=$(BANK_PIN_ORDER) \
   TOP_SYNTH_ODB=$(TOP_WORK)/1_synth.odb TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLOW_LIBS="$(call top-orfs-variable,WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)" \
   TOP_FAST_LIBS="$(call top-orfs-variable,BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)"
@@ -48,7 +51,8 @@ $(TOP_WORK)/synth.hash: $(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_DIR)/keep_register
 		$(BANK_LEF) $(BANK_SLOW_LIB) top-always
 	$(call top-hash,$(TOP_DONT_USE))
 
-$(TOP_WORK)/floorplan.hash: $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_floorplan.tcl $(BANK_FAST_LIB) top-always
+$(TOP_WORK)/floorplan.hash: $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl \
+		$(TOP_PIN_ORDER) $(BANK_PIN_ORDER) $(BANK_FAST_LIB) top-always
 	$(call top-hash,)
 
 $(TOP_WORK)/pdn.hash: $(TOP_SCRIPTS)/top_pdn.tcl top-always

@@ -71,8 +71,23 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "die: %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # banks
-# The north row is mirrored about the x axis, so the pin edge of every bank
-# faces the spine and the pin order runs west to east in both rows.
+# Each row takes the orientation that the bank's pin order file gives it, which must
+# turn the bank's pin edge to the spine.
+source [file join [file dirname [info script]] pin_order.tcl]
+set bank_pin_order [read_pin_order $::env(BANK_PIN_ORDER)]
+set orientations {}
+foreach {row spine_side} {north south south north} {
+  if {![dict exists $bank_pin_order facing $row]} {
+    error "$::env(BANK_PIN_ORDER) gives no orientation for the $row row"
+  }
+  set facing [dict get $bank_pin_order facing $row]
+  set orientation [dict get $facing orientation]
+  if {[turned_edge $orientation [dict get $facing edge]] ne $spine_side} {
+    error "a bank turned $orientation in the $row row puts its [dict get $facing edge] edge away from the spine"
+  }
+  dict set orientations $row $orientation
+}
+
 set spine_bottom [expr {$south_margin + $bank_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 foreach entry $banks {
@@ -80,9 +95,9 @@ foreach entry $banks {
   set column [expr {$index % 4}]
   set x [expr {$west_strip + $column * ($bank_width + $channel)}]
   if {$index < 4} {
-    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation [dict get $orientations north]
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $south_margin] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $south_margin] -orientation [dict get $orientations south]
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -108,47 +123,49 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # pins
-proc bus {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+set pin_order [read_pin_order $::env(TOP_PIN_ORDER)]
+set marks [dict create die_west 0.0 die_east $die_width die_south 0.0 die_north $die_height \
+  middle [expr {$die_width / 2}] spine_bottom $spine_bottom spine_top $spine_top]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$west_strip + $column * ($bank_width + $channel)}]
+  dict set marks column${column}_west $x
+  dict set marks column${column}_east [expr {$x + $bank_width}]
+}
+set terminals [lmap bterm [$block getBTerms] {$bterm getName}]
+set layers {horizontal {} vertical {}}
+set spacings {}
+dict for {name span} [dict get $pin_order spans] {
+  if {[dict get $span spread] ne "placer"} {
+    error "span $name: the top's pins are spread by the placer, not [dict get $span spread]"
   }
-  return [lsort -dictionary $names]
+  set edge [dict get $span edge]
+  dict lappend layers [expr {$edge in {west east} ? "horizontal" : "vertical"}] [dict get $span layer]
+  lappend spacings [dict get $span least]
+  set from [pin_order_position $marks [dict get $span from]]
+  set to [pin_order_position $marks [dict get $span to]]
+  set side [dict get {west left east right north top south bottom} $edge]
+  set_io_pin_constraint -region $side:[format "%.3f-%.3f" $from $to] -group -order \
+    -pin_names [pin_order_span_bits $terminals $span]
 }
 
-proc span {from to} {
-  return [format "%.3f-%.3f" $from $to]
+# The placer takes one layer for each direction and one least spacing, so the spans must agree on them.
+foreach direction {horizontal vertical} {
+  if {[llength [lsort -unique [dict get $layers $direction]]] != 1} {
+    error "$direction pins are set on [llength [lsort -unique [dict get $layers $direction]]] layers, the placer takes one"
+  }
+}
+set spacings [lsort -unique $spacings]
+if {[llength $spacings] != 1} {
+  error "the spans give [llength $spacings] least spacings, the placer takes one"
+}
+regexp {^([0-9.]+)(um|tracks)$} $spacings -> distance unit
+set distance_options [list -min_distance $distance]
+if {$unit eq "tracks"} {
+  lappend distance_options -min_distance_in_tracks
 }
 
-set spine_pins [span $spine_bottom $spine_top]
-foreach lane {req0 req1} {
-  set_io_pin_constraint -region left:$spine_pins -group -order -pin_names [concat \
-    [bus ${lane}_valid] [bus ${lane}_ready] [bus ${lane}_handle*] [bus ${lane}_src_port*] \
-    [bus ${lane}_sl*] [bus ${lane}_pkey*] [bus ${lane}_mgid*]]
-}
-foreach lane {desc0 desc1} {
-  set_io_pin_constraint -region right:$spine_pins -group -order -pin_names [concat \
-    [bus ${lane}_valid] [bus ${lane}_last] [bus ${lane}_drop] [bus ${lane}_port*] \
-    [bus ${lane}_count*] [bus ${lane}_handle*] [bus ${lane}_vcrc*] [bus ${lane}_lrh*]]
-}
-set_io_pin_constraint -region right:$spine_pins -group -order -pin_names [concat \
-  [bus desc_credit_init] [bus credit_return*]]
-
-# Ring pins sit above column 0, where the ring enters bank 0 and leaves bank 4.
-# The clock enters mid-edge, with link state to its east and scan to its west.
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region top:[span $west_strip [expr {$west_strip + $bank_width}]] \
-  -group -order -pin_names [concat [bus ring_in_valid] [bus ring_in_data*] [bus ring_in_ready] \
-  [bus ring_out_valid] [bus ring_out_data*]]
-set_io_pin_constraint -region top:[span [expr {$middle - 4}] [expr {$middle + 4}]] \
-  -group -order -pin_names [concat [bus core_clk] [bus rst_n] [bus ring_clk] [bus ring_rst_n]]
-set_io_pin_constraint -region top:[span [expr {$middle + 8}] [expr {$middle + 72}]] \
-  -group -order -pin_names [bus link_state*]
-set_io_pin_constraint -region top:[span [expr {$middle - 30}] [expr {$middle - 8}]] \
-  -group -order -pin_names [concat [bus scan_en] [bus scan_mode] [bus scan_in*] [bus scan_out*]]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -write_pin_placement $::env(TOP_WORK)/mgr_top.pins.tcl
+place_pins -hor_layers [lindex [dict get $layers horizontal] 0] -ver_layers [lindex [dict get $layers vertical] 0] \
+  {*}$distance_options -write_pin_placement $::env(TOP_WORK)/mgr_top.pins.tcl
 
 report_top 2_floorplan
 save_top 2_floorplan
