@@ -146,9 +146,9 @@ $(TOP_NETLIST): $(TOP_WORK)/1_synth.odb
 	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $@
 
 # continuous integration
-# The four groups are independent, so CI runs them side by side with make -j.
-.PHONY: test-function test-bank-early test-top-early test-floorplan
-test: test-function test-bank-early test-top-early test-floorplan
+# The groups are independent, so CI runs them side by side with make -j.
+.PHONY: test-function test-bank-early test-top-early test-floorplan test-floorplan-order
+test: test-function test-bank-early test-top-early test-floorplan test-floorplan-order
 
 # Each run has a folder of its own, since a run empties its folder first.
 test-function:
@@ -165,6 +165,22 @@ test-top-early: $(BANK_BUILD)/4_1_cts.odb
 test-floorplan: $(BANK_BUILD)/3_1_place_gp.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=$< $(OPENROAD) scripts/check_slvt.tcl
+
+# The floorplan check must fail on a pin order file with one bus moved, and for that alone: its failures
+# are those of the committed file plus one break in the order.
+define floorplan_order_case
+	@mkdir -p build/checks/floorplan_order
+	CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl > build/checks/floorplan_order/$(2)_committed.log || true
+	! CHECK_DB=$(1) CHECK_PIN_ORDER=$(3) $(OPENROAD) scripts/check_floorplan.tcl > build/checks/floorplan_order/$(2)_moved.log
+	diff <(grep ^FAIL build/checks/floorplan_order/$(2)_committed.log) \
+		<(grep ^FAIL build/checks/floorplan_order/$(2)_moved.log) | sed -n 's/^> //p' > build/checks/floorplan_order/$(2)_new.txt || true
+	cat build/checks/floorplan_order/$(2)_new.txt
+	test $$(wc -l < build/checks/floorplan_order/$(2)_new.txt) -eq 1
+	grep -q 'breaks in the order' build/checks/floorplan_order/$(2)_new.txt
+endef
+
+test-floorplan-order: $(BANK_BUILD)/3_1_place_gp.odb tests/cases/bank_pin_order_moved.tsv
+	$(call floorplan_order_case,$<,mgr_bank,tests/cases/bank_pin_order_moved.tsv)
 
 # full sign-off
 # Every level is rebuilt to GDS, the command judges each level, and the project's own checks cover

@@ -2,8 +2,6 @@
 expect {$max_route_layer eq [limit mgr_bank top_layer]} "signal routing stops at $max_route_layer, the limit is [limit mgr_bank top_layer]"
 expect {$grid_top_layer eq [limit mgr_bank top_supply_layer]} "power grid stops at $grid_top_layer, the limit is [limit mgr_bank top_supply_layer]"
 expect {$bank_utilization == 0.52} "starting utilization is set to $bank_utilization"
-source flow/scripts/pin_order.tcl
-set pin_order [read_pin_order flow/mgr_bank/pin_order.tsv]
 set pin_layers [lsort -unique [lmap span [dict values [dict get $pin_order spans]] {dict get $span layer}]]
 expect {[llength $pin_layers] == 1 && $pin_layers in {M4 M5}} "pins are set on [join $pin_layers { and }]"
 check_layers [limit mgr_bank top_layer] [limit mgr_bank top_supply_layer]
@@ -131,7 +129,6 @@ foreach macro $macros {
 }
 set divide [expr {($lookup_east + $copy_west) / 2}]
 set off_edge 0
-set wrong_layer 0
 set lookup_east_of_divide 0
 set copy_west_of_divide 0
 foreach bterm [$block getBTerms] {
@@ -144,9 +141,6 @@ foreach bterm [$block getBTerms] {
             if {[$box yMax] != [$die yMax]} {
                 incr off_edge
             }
-            if {[[$box getTechLayer] getName] ni $pin_layers} {
-                incr wrong_layer
-            }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             if {[string match lkp_* $name] && [$bterm getIoType] eq "INPUT" && $x > $divide} {
                 incr lookup_east_of_divide
@@ -158,9 +152,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 expect {$off_edge == 0} "$off_edge signal pins off the north edge"
-expect {$wrong_layer == 0} "$wrong_layer signal pins off [join $pin_layers { and }]"
 expect {$lookup_east_of_divide == 0} "$lookup_east_of_divide lookup pins east of the memory divide"
 expect {$copy_west_of_divide == 0} "$copy_west_of_divide copy pins west of the memory divide"
+
+# pin order
+set marks [dict create \
+    die_west [microns [$die xMin]] die_east [microns [$die xMax]] \
+    die_south [microns [$die yMin]] die_north [microns [$die yMax]] \
+    core_west [microns [$core xMin]] core_east [microns [$core xMax]] divide [microns $divide]]
+check_pin_order $pin_order $marks 0.001
+
+# In the top each row turns the bank so that the edge the file names faces the spine, which lies south of
+# the north row and north of the south row.
+foreach {row spine_side} {north south south north} {
+    if {![dict exists $pin_order facing $row]} {
+        expect {0} "the pin order file turns the bank in the $row row"
+        continue
+    }
+    set facing [dict get $pin_order facing $row]
+    set orientation [dict get $facing orientation]
+    set edge [dict get $facing edge]
+    set facing_pins 0
+    dict for {name span} [dict get $pin_order spans] {
+        if {[dict get $span edge] eq $edge} {
+            incr facing_pins [llength [pin_order_span_bits [lmap bterm [$block getBTerms] {$bterm getName}] $span]]
+        }
+    }
+    expect {[turned_edge $orientation $edge] eq $spine_side && $facing_pins > 0} \
+        "turned $orientation in the $row row, the bank's $edge edge faces $spine_side to the spine with $facing_pins pins"
+}
 
 # supplies
 set unconnected 0
