@@ -147,7 +147,7 @@ $(TOP_NETLIST): $(TOP_WORK)/1_synth.odb
 
 # continuous integration
 # The groups are independent, so CI runs them side by side with make -j.
-.PHONY: test-function test-bank-early test-top-early test-floorplan test-floorplan-order
+.PHONY: test-function test-bank-early test-top-early test-floorplan test-floorplan-order test-floorplan-order-top
 test: test-function test-bank-early test-top-early test-floorplan test-floorplan-order
 
 # Each run has a folder of its own, since a run empties its folder first.
@@ -167,7 +167,8 @@ test-floorplan: $(BANK_BUILD)/3_1_place_gp.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_slvt.tcl
 
 # The floorplan check must fail on a pin order file with one bus moved, and for that alone: its failures
-# are those of the committed file plus one break in the order.
+# are those of the committed file plus one break in the order. The top's case needs the top's floorplan,
+# which CI does not build.
 define floorplan_order_case
 	@mkdir -p build/checks/floorplan_order
 	CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl > build/checks/floorplan_order/$(2)_committed.log || true
@@ -181,6 +182,9 @@ endef
 
 test-floorplan-order: $(BANK_BUILD)/3_1_place_gp.odb tests/cases/bank_pin_order_moved.tsv
 	$(call floorplan_order_case,$<,mgr_bank,tests/cases/bank_pin_order_moved.tsv)
+
+test-floorplan-order-top: $(TOP_WORK)/2_floorplan.odb tests/cases/top_pin_order_moved.tsv
+	$(call floorplan_order_case,$<,mgr_top,tests/cases/top_pin_order_moved.tsv)
 
 # full sign-off
 # Every level is rebuilt to GDS, the command judges each level, and the project's own checks cover
