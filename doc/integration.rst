@@ -39,8 +39,8 @@ Views
      - ``build/mgr_bank/views/mgr_bank_{slow,typical,fast}.lib``
      - ``build/mgr_top/views/mgr_top_{slow,typical,fast}.lib``
    * - pin order
-     - ``build/mgr_bank/pin_order.txt``
-     - ``build/mgr_top/mgr_top.pins.tcl``
+     - ``flow/mgr_bank/pin_order.tsv``, placed as ``build/mgr_bank/pin_order.txt``
+     - ``flow/mgr_top/pin_order.tsv``, placed as ``build/mgr_top/mgr_top.pins.tcl``
    * - constraints
      - ``constraints/mgr_bank_func.sdc``, ``constraints/mgr_bank_shift.sdc``
      - ``constraints/mgr_top_func.sdc``, ``constraints/mgr_top_shift.sdc``

@@ -423,8 +423,8 @@ Top
 With that bank the die is 689.742 x 416.340 um (1.66:1), with channels of 10.03 to 10.08 um
 and a spine of 89.4 um.
 
-The north row is mirrored about the x axis, so every bank's pin edge faces the spine and the
-pin order along the edge is the same in both rows. The west edge holds the request lanes,
+The north row is mirrored about the x axis, as the bank's pin order file gives, so every
+bank's pin edge faces the spine and the pin order along the edge is the same in both rows. The west edge holds the request lanes,
 the east edge the descriptor lanes and credit returns, and the north edge the ring, link
 state, scan, clocks and resets. Link state, ring and scan cross the north row vertically on
 M7 and take no spine tracks. The top routes on M1 to M7, and M8 and M9 carry its power
@@ -432,6 +432,67 @@ grid, fed from a bump array.
 
 IR drop is shared between the levels, since their drops add: 0.5% in the bank and 1.5% at
 the top.
+
+Pin order
+~~~~~~~~~
+
+The pins of each level are placed from its pin order file, ``flow/mgr_bank/pin_order.tsv``
+and ``flow/mgr_top/pin_order.tsv``, which the floorplan stage and the floorplan check both
+read (``flow/scripts/pin_order.tcl``). Each line holds one record, its fields separated by
+tabs or spaces, and lines that begin with ``#`` are comments. A line that does not parse
+stops the floorplan and the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+     - meaning
+   * - ``span``
+     - name, edge, layer, from, to, spread, least
+     - a stretch of one edge on one layer, from one mark of the floorplan to another; a mark
+       may carry a distance in um (``middle-30``). An ``even`` span spreads its pins evenly
+       and moves each to the nearest track of its layer. A ``placer`` span is given to the
+       pin placer as one group kept in order. The least spacing is in um or tracks.
+   * - ``bus``
+     - span, port
+     - a port with all its bits in index order. Buses fill their span in the order of the
+       file, from the west end of a north or south span and from the south end of an east or
+       west span.
+   * - ``pin``
+     - layer, width, depth
+     - the pin shape on a layer, which every ``even`` span needs
+   * - ``facing``
+     - row, orientation, edge
+     - bank only: the bank's orientation in the top's north or south row, and the bank edge
+       that then faces the spine
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - marks
+   * - ``mgr_bank``
+     - ``die_west``, ``die_east``, ``die_south``, ``die_north``, ``core_west``, ``core_east``,
+       and ``divide``, midway between the lookup and copy memory groups
+   * - ``mgr_top``
+     - ``die_west``, ``die_east``, ``die_south``, ``die_north``, ``middle`` (of the north
+       edge), ``spine_bottom``, ``spine_top``, and ``column0_west`` to ``column3_east``, the
+       edges of the bank columns
+
+The pin placer takes one layer for each direction and one least spacing, so every
+``placer`` span on the east and west edges must give the same layer, as must those on the
+north and south edges. Spans of the top that share a stretch of an edge follow each other
+in an order of the placer's choosing: ``req0`` lies south of ``req1``, and ``credit`` south
+of ``desc0`` and ``desc1``.
+
+The floorplan check holds the placed design to these files. Every pin of a span must have
+one shape on the span's edge and layer, lie between the span's ends (within 1 nm in the
+bank and 0.1 um at the top, where banks are moved onto tracks from the columns that the
+floorplan computes) and follow the order of the file, and no pin of another span may lie
+among them. Every signal pin must be in a span, and each row's orientation must turn the
+bank's ``facing`` edge to the spine, with every bank pin on that edge on the spine side of
+its bank.
 
 Size
 ----

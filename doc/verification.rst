@@ -190,7 +190,12 @@ Each check was seen to fail on a bad input: the scan check on a small bank with 
 whose ``cpy_valid`` register has no reset (``tests/cases/reset_sim_cut_valid_reset.v``),
 flat timing and clock levels on a missing SPEF and on a bank netlist without the
 ``mgr_bank`` module, and the latency check on a log without bank 6 and on one where bank 3
-takes 15 cycles (``tests/cases/latency_*.txt``).
+takes 15 cycles (``tests/cases/latency_*.txt``). The floorplan check fails on a bank pin order
+file with ``link_state`` moved to the head of its span and on a top file with ``desc0_lrh``
+moved to the head of its lane (``tests/cases/*_pin_order_moved.tsv``). ``make
+test-floorplan-order``, part of ``make test``, repeats the bank's case on the placed bank and
+passes only if the check fails once more than with the committed file, on the order, and
+``make test-floorplan-order-top`` does the same on the top's floorplan.
 
 The reset check found ``cpy_last`` and ``cpy_drop`` unknown after reset on the placed bank,
 since both were registered without reset or qualification. They are now cleared while

@@ -76,9 +76,11 @@ a review finding or a failing test, named in its commit.
 
 `make test` is what `.ci/run` calls: the sign-off command's lock, design, bench, coverage
 and mutant checks on both levels, the bank's flow through global placement, `signoff run
---early` on both levels, and the floorplan and SLVT checks. `make bank-final` and the top's
-targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`, `top-final`) build
-the flow stage by stage, each stage rerunning only when the content of its inputs changes.
+--early` on both levels, and the floorplan and SLVT checks, with the floorplan check's own
+test on a pin order file with one bus moved (`test-floorplan-order`). `make bank-final` and
+the top's targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`,
+`top-final`) build the flow stage by stage, each stage rerunning only when the content of
+its inputs changes.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
 on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
@@ -86,7 +88,7 @@ which cover what the command does not measure:
 
 | target | script | what it checks |
 |---|---|---|
-| `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, macro places, channels, pin sides, layers, scan chains |
+| `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, macro places, channels, pin sides, layers, pin order against `flow/*/pin_order.tsv`, scan chains |
 | `check-slvt` | `scripts/check_slvt.tcl` | SLVT share of each level, at most 25% |
 | `check-scan` | `scripts/scan_shift_sim.py` | a pattern shifted through every chain of the routed netlists (Verilator) |
 | `check-reset` | `scripts/reset_sim.py` | four-state reset of each domain in Icarus; no control output unknown after reset |
