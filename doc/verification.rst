@@ -242,7 +242,12 @@ flat timing and clock levels on a missing SPEF and on a bank netlist without the
 bank alone (``tests/cases/flat_timing/mini_top_detached.v``, without parasitics and with
 ideal clocks, which fails in all four sessions while ``mini_top.v`` passes), and the
 latency check on a log without bank 6 and on one where bank 3 takes 15 cycles
-(``tests/cases/latency_*.txt``).
+(``tests/cases/latency_*.txt``). The floorplan check fails on a bank pin order file with
+``link_state`` moved to the head of its span and on a top file with ``desc0_lrh`` moved to
+the head of its lane (``tests/cases/*_pin_order_moved.tsv``). ``make
+test-floorplan-order``, part of ``make test``, repeats the bank's case on the placed bank and
+passes only if the check fails once more than with the committed file, on the order, and
+``make test-floorplan-order-top`` does the same on the top's floorplan.
 
 The hand-off's manifest failed on a missing Liberty corner, and its read-back on a cut LEF
 and on a view that differs from the manifest (``runs/handoff.rst``).
