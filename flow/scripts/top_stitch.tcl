@@ -3,8 +3,9 @@
 # through chain 4 of banks 0 to 3 and chain 9 through chain 4 of banks 4 to 7. The top's own flops are
 # stitched here between a chain's last bank and its scan_out. Flops that share a leaf of the tree follow
 # each other, so the shift hop between them sees no variation of the tree, and the leaves follow a snake
-# over 20 um columns from west to east. The core_clk flops are cut into eight equal shares, each starting
-# at its end nearer its bank's pin; the ring_clk flops go on chain 8.
+# over 20 um columns from west to east. The core_clk flops are cut into eight equal shares, each ending
+# at its end nearer its scan_out pin, since scan_out is timed from the last flop in functional mode
+# too; the ring_clk flops go on chain 8.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_buffer [$db findMaster BUFx2_ASAP7_75t_L]
@@ -86,10 +87,12 @@ proc stitch_chain {index flops} {
   puts "scan: chain $index has [llength $flops] top flops after its banks"
 }
 
-# A share starts at its end nearer the bank's pin, and must not end on a synchronizer's first stage.
-proc share {flops bank_pin} {
-  set box [$bank_pin getBBox]
-  if {[distance [lindex $flops end] $box] < [distance [lindex $flops 0] $box]} {
+# A share ends at its end nearer the chain's scan_out pin, and must not end on a synchronizer's first
+# stage.
+proc share {flops index} {
+  global block
+  set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  if {[distance [lindex $flops end] $box] > [distance [lindex $flops 0] $box]} {
     set flops [lreverse $flops]
   }
   if {[string match *first_stage* [[lindex $flops end] getName]]} {
@@ -98,25 +101,15 @@ proc share {flops bank_pin} {
   return $flops
 }
 
-set banks {}
-for {set bank 0} {$bank < 8} {incr bank} {
-  set inst [$block findInst u_bank$bank]
-  if {$inst eq "NULL"} {
-    error "scan: no instance u_bank$bank"
-  }
-  lappend banks $inst
-}
-
 set core_flops [top_flops core_clk]
 set core_count [llength $core_flops]
 for {set segment 0} {$segment < 8} {incr segment} {
   set bank [expr {$segment / 2 + ($segment % 2) * 4}]
   set first [expr {$segment * $core_count / 8}]
   set last [expr {($segment + 1) * $core_count / 8 - 1}]
-  set bank_pin [[lindex $banks $bank] findITerm "scan_out\[3\]"]
-  stitch_chain $bank [share [lrange $core_flops $first $last] $bank_pin]
+  stitch_chain $bank [share [lrange $core_flops $first $last] $bank]
 }
-stitch_chain 8 [share [top_flops ring_clk] [[lindex $banks 3] findITerm "scan_out\[4\]"]]
+stitch_chain 8 [share [top_flops ring_clk] 8]
 
 set unchained 0
 foreach inst [$block getInsts] {
