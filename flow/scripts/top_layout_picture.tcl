@@ -14,8 +14,7 @@ set ::picture_script {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Pin Markers" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.3 $reports/mgr_top_layout.png
+  save_image -resolution 0.15 $reports/mgr_top_layout.png
 }
 gui::show $::picture_script false

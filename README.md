@@ -43,17 +43,18 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, 86a0cf0 |
 | everything else in the limits | SIGNOFF PASS at both levels | not signed off | signoff/pending |
 
-The design is not signed off. Both levels are routed to GDS from a clean checkout, and each
-has had a whole sign-off run. The bank passes 25 checks and leaves routing (one M4 marker) and
-static drop open. The top's detailed routing was stopped after three iterations with 938
-markers, so that it reached GDS, and its run leaves slack, clocks, electrical, static drop,
-routing, DRC, LVS, equivalence and RTL equivalence open, each with its figure in
-`signoff/pending`. Flat timing and the clock-level check fail, since the top's tree was
-balanced on placement estimates that put its registers about 85 ps later than extraction
-does (runs/top_route.rst, third pass).
+The design is not signed off, and release 1.0 is not declared. The bank is rebuilt from an
+empty folder by `make signoff` (commit a0c7ca3, the same bank as c8cb514) and its sign-off
+run reads `SIGNOFF OPEN`: 28 checks pass, the static drop and routing now among them, and one
+pin 2.8 ps over the slew limit stays open. The top's fourth pass, on c8cb514, reached
+@@TOPSTAGE@@; it had no sign-off run of its own, so the top's rows above that name commit
+86a0cf0 are from the third pass, and the fourth pass's own figures are in
+runs/top_route.rst and runs/top_clock.rst. `make signoff` has not yet run in one go
+(runs/make_signoff.rst). Every open item stands in `signoff/pending` with its figure.
 
-The RTL is frozen at commit 6ea27f8. A later change to `rtl/` needs a reason from a report,
-a review finding or a failing test, named in its commit.
+The RTL is frozen at commit 6ea27f8, with one later change: 86561c6 wires the banks' scan
+chains in the top's RTL, for the equivalence check's report. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 ![mgr_bank routed](runs/mgr_bank_routed.png)
 
