@@ -243,6 +243,35 @@ bank's routing on is made on that RTL.
      - 938
      - 196,768 um\ :sup:`2` with banks, 69%
      - ``top_route.rst``
-
+   * - bank
+     - ``make signoff`` (``a0c7ca3``)
+     - GDS, views, sign-off run (28 pass, electrical open)
+     - +6.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 12,416 um\ :sup:`2`, 55%
+     - ``bank_route.rst``
+   * - top
+     - fourth pass (``c8cb514``)
+     - clock tree, chains, setup and hold repair
+     - -117.8
+     - -5,370
+     - 
+     - 
+     - 
+     - 196,594 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``, ``top_clock.rst``
+   * - top
+     - fourth pass (``c8cb514``)
+     - global route, setup and hold repair
+     - -92.8
+     - -12,758
+     - -15.0
+     - 0
+     - 
+     - 196,864 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.
