@@ -61,6 +61,30 @@ carry a bank's ``scan_out`` to its port, since the stitching joins the first top
 that chain rather than at the bank's pin) and the BUFx2 cells of the balance chains
 (up to 351.3 ps).
 
+Detailed routing with the router's full iterations (``flow/scripts/top_droute.tcl``, 10
+threads) converged to no violation in five iterations and 82 minutes, at a peak of 19.3 GB::
+
+    [INFO DRT-0199]   Number of violations = 18154.
+    [INFO DRT-0199]   Number of violations = 2011.
+    [INFO DRT-0199]   Number of violations = 965.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1063334 um.
+
+The third pass had stopped after three iterations with 938 markers. Neither the placement,
+the layer adjustments nor the congestion changed between the passes, so the markers of the
+first passes were the router's unfinished work rather than a blocked region: its later
+iterations cleared the spine's hot spot, the M2 end-of-line keep-outs and the V4 cut
+spacing.
+
+The post-route repair stage (``flow/scripts/top_eco.tcl``) read the routed top's own
+extracted SPEF, written in a session of its own. On the extracted wires 53 pins were over
+the slow corner's 320 ps slew limit (the worst ``place23414/A`` at 520.9 ps, then the scan
+input above at 458.2 ps) and hold was -68.0 ps (``u_ring_port.chain_in_data[9]``, 3,375
+endpoints). The repair added 38 buffers on 81 nets for slew and 1,338 hold buffers, which
+left hold at -38.1 ps on the ``link_state`` port registers (``RSZ-0064``). 1,377 cells were
+new or resized, so 2,397 nets were routed again, with every other cell locked.
+
 Third pass: to GDS and sign-off
 -------------------------------
 
