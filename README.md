@@ -9,7 +9,11 @@ gated by per-port egress credits. Tables are written over a register ring on the
 clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank partition
 `mgr_bank` (8 SRAM macros, hardened once, placed eight times) and the top.
 
-![mgr_top placed](runs/mgr_top_placed.png)
+![mgr_top routed](runs/mgr_top_layout.png)
+
+The routed top of the fourth pass (detailed routing, before fill): the eight banks as outlines
+around the spine's cells and wiring, and the pins on the west, east and north edges, with
+the supply nets and the M8 and M9 straps hidden.
 
 ## Targets and results
 
@@ -33,8 +37,8 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | top setup and hold, routed | not negative in every mode and corner | setup -54.4 ps at SS (187 endpoints, the descriptor buffers' head clock gates), hold -32.2 ps at FF (185 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 86a0cf0 (runs/top_route.rst, third pass); open |
 | flat timing across the levels | not negative | setup -123.7 ps at SS, hold -111.4 ps at SS and -97.1 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 86a0cf0; open |
 | clock levels | port-register pairs within 50 ps of the mean skew | 218.7 ps (core_clk), 212.1 ps (ring_clk); banks' registers about 90 ps after the top's | `scripts/flat_timing.py --clock-levels`, 86a0cf0; open |
-| top routing | no marker | 938 markers after three detailed-route iterations, 30 shorts | top sign-off run, 86a0cf0; open |
-| top static drop | at most 1.5% | 2.09% (VSS), 1.95% (VDD) at the floorplan's bumps | top sign-off run, 86a0cf0; open |
+| top routing | no marker | fourth pass: no violation after five detailed-route iterations, not yet read by sign-off; third pass: 938 markers after three | `make top-route`, c8cb514 (runs/top_route.rst); top sign-off run, 86a0cf0; open |
+| top static drop | at most 1.5% | 2.09% (VSS), 1.95% (VDD) at the floorplan's bumps; the fourth pass's M8 and M9 straps at half the pitch are not yet measured | top sign-off run, 86a0cf0; open |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
 | SLVT share | at most 25% at each level | bank 9.7%, top 7.2% (4,331 of 59,820 cells), both routed | scripts/check_slvt.tcl on the final databases, 86a0cf0 |
 | channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check, runs/top_place.rst |
@@ -47,8 +51,9 @@ The design is not signed off, and release 1.0 is not declared. The bank is rebui
 empty folder by `make signoff` (commit a0c7ca3, the same bank as c8cb514) and its sign-off
 run reads `SIGNOFF OPEN`: 28 checks pass, the static drop and routing now among them, and one
 pin 2.8 ps over the slew limit stays open. The top's fourth pass, on c8cb514, reached
-@@TOPSTAGE@@; it had no sign-off run of its own, so the top's rows above that name commit
-86a0cf0 are from the third pass, and the fourth pass's own figures are in
+detailed routing with no violation in five iterations and went into its post-route
+repair, but had no sign-off run of its own, so the top's rows above that name commit 86a0cf0
+are from the third pass, and the fourth pass's own figures are in
 runs/top_route.rst and runs/top_clock.rst. `make signoff` has not yet run in one go
 (runs/make_signoff.rst). Every open item stands in `signoff/pending` with its figure.
 
