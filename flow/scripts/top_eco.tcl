@@ -46,31 +46,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A new cell can take the access points of a pin beside it, and the router then stops on that
-# untouched pin (DRT-1231), so the nets of the cells beside each new or resized cell are routed again too.
-set reach [ord::microns_to_dbu 2.0]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict lappend bins [expr {$x / $reach}],[expr {$y / $reach}] $inst
-}
-set touched {}
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]
-      if {[dict exists $bins $key]} {
-        foreach neighbour [dict get $bins $key] {
-          dict set touched [$neighbour getName] $neighbour
-        }
-      }
-    }
-  }
-}
 set nets {}
-dict for {name inst} $touched {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -84,8 +61,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts [format "eco: %d cells new or resized, %d cells beside them, %d nets to route again" [llength $changed] \
-  [dict size $touched] [dict size $nets]]
+puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
