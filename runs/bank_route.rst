@@ -327,3 +327,27 @@ inside its 15% margin, and the extracted wire reads slower. It stands in ``signo
 until the bank gets the post-route repair stage on extracted wires that the top now has
 (``flow/scripts/top_eco.tcl``), which must first be seen to route only the nets it touches.
 
+
+Post-route repair trial on the clean bank
+-----------------------------------------
+
+The first attempt at a post-route repair stage made the router redo every net and report
+638,450 violations. That attempt extracted the routed bank in the same session as the
+repair, and extraction drops the router's patches from the wires that it reads, so every
+patched net was left broken before detailed routing started. The trial scripts
+(``flow/scripts/bank_extract.tcl`` and ``bank_eco.tcl``, not in the bank's flow) now extract
+in a session of their own and read that SPEF, lock every unchanged cell while the new ones
+are legalized, and remove the wires of the nets that the new and resized cells touch.
+
+On a copy of the clean run's routed bank, the repair on extracted wires found two slew
+pins (5% margin) and 26 hold endpoints, and added 4 and 26 buffers (30 cells, 58 nets). The
+router's first pass then ran with 160 to 340 violations, not hundreds of thousands, so the
+other nets stayed routed, but it stopped after 15 minutes on a pin of a cell that nothing
+had touched::
+
+    [ERROR DRT-1231] Pin u_input.u_buffer.entry\[7\].data\[108\]$_DFF_P_/D does not have access point
+
+A second try also removed the wires of every cell within 2 um of a new cell (2,551 cells,
+4,012 nets) and stopped on the same pin after 15 minutes, so the pin loses its access to a
+new cell legalized beside it, not to the wires around it. Placement padding around the
+new cells is the next thing to try. The bank's slew pin therefore stays open.
