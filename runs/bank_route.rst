@@ -332,9 +332,10 @@ Post-route repair trial on the clean bank
 -----------------------------------------
 
 The first attempt at a post-route repair stage made the router redo every net and report
-638,450 violations. That attempt extracted the routed bank in the same session as the
-repair, and extraction drops the router's patches from the wires that it reads, so every
-patched net was left broken before detailed routing started. The trial scripts
+638,450 violations. Its script is not kept, but the likely cause is extraction in the same
+session as the repair: extraction drops the router's patches from the wires that it reads
+(the finish stages write their database ahead of it for that reason), which would leave
+every patched net broken before detailed routing. The trial scripts
 (``flow/scripts/bank_extract.tcl`` and ``bank_eco.tcl``, not in the bank's flow) now extract
 in a session of their own and read that SPEF, lock every unchanged cell while the new ones
 are legalized, and remove the wires of the nets that the new and resized cells touch.
