@@ -37,3 +37,8 @@ registers over 560.8 to 1,041.0 ps, since the new pull of late groups moved thei
 inputs up onto nets that then slowed under the added load (``runs/top_clock.rst``), so it was
 stopped there. The fourth attempt continued in the same folder after that fix, so the bank's
 stages were not rebuilt and the whole is not a single run.
+
+The fourth attempt routed the top to no violation and stopped in the top's post-route
+repair stage, whose router failed on a pin without an access point (``DRT-1231``,
+``top_route.rst``). The sign-off run of the top and the project's own checks did not run.
+

@@ -84,6 +84,9 @@ input above at 458.2 ps) and hold was -68.0 ps (``u_ring_port.chain_in_data[9]``
 endpoints). The repair added 38 buffers on 81 nets for slew and 1,338 hold buffers, which
 left hold at -38.1 ps on the ``link_state`` port registers (``RSZ-0064``). 1,377 cells were
 new or resized, so 2,397 nets were routed again, with every other cell locked.
+Its router ended its first pass with 6,885 violations and its second with 1,289, and then
+stopped on a pin without an access point (``DRT-1231``), as the bank's trial did
+(``bank_route.rst``), so the fourth pass has no final database, GDS, views or sign-off run.
 
 Third pass: to GDS and sign-off
 -------------------------------
