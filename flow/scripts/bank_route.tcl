@@ -28,8 +28,9 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # Hold buffers on the shift paths load the scan inputs: the first routed bank kept eight pins over the
 # slow corner's 320 ps slew limit, four of them seen here already. Slew is repaired again with a margin,
-# since the extracted wires read up to 10% slower than these estimates, and hold once more after it.
-repair_design -slew_margin 15 -cap_margin 10
+# and hold once more after it. A 104 um scan hop read 259 ps here and 322.8 ps on extracted wires, so the
+# margin covers 25%.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
