@@ -53,6 +53,7 @@ reg next_two_left;
 wire [QUEUE_DEPTH*88-1:0] entries;
 wire queue_empty;
 wire head_free;
+wire head_waiting;
 wire [7:0] stay_match;
 wire [7:0] next_match;
 wire head_clk;
@@ -104,24 +105,29 @@ always @* begin
 end
 
 // head register
-// The head and the read pointer share one gate, so the late pop reaches a single enable pin.
+// The gate opens whenever a descriptor is waiting, and the late pop selects the load at the registers.
+// With the pop on the gate's enable, the gate is clocked a subtree ahead of the registers that launch
+// the pop, and the enable missed setup by 92.8 ps at SS in the top's routed timing (mgr_top 6_grt.rpt).
 assign queue_empty = queue_count == {COUNT_WIDTH{1'b0}};
 assign head_free = pop | ~head_valid;
-assign read_advance = head_free & (~queue_empty | write_valid);
+assign head_waiting = ~queue_empty | write_valid;
+assign read_advance = head_free & head_waiting;
 assign next_descriptor = queue_empty ? write_descriptor : queue_head;
 
 mgr_clock_gate u_head_gate (
     .clk(clk),
-    .enable(read_advance | reset),
+    .enable(head_waiting | reset),
     .test_enable(scan_en),
     .gated_clk(head_clk)
 );
 
 always @(posedge head_clk) begin
-    head_descriptor <= next_descriptor;
+    if (read_advance | reset) begin
+        head_descriptor <= next_descriptor;
+    end
     if (reset) begin
         read_pointer <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
-    end else begin
+    end else if (read_advance) begin
         read_pointer <= {read_pointer[QUEUE_DEPTH-2:0], read_pointer[QUEUE_DEPTH-1]};
     end
 end
