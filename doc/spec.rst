@@ -71,8 +71,10 @@ the extracted figures of the routed top are in that record.
 A clock gate with more than 24 registers and less than 300 ps of enable slack on ideal
 clocks is cloned before the tree is built, one clone for each group of at most 24 registers
 placed at the group's centre, so that the gate is clocked at its registers' own level. The
-descriptor buffers' head gates and six of the request slot gates are cloned this way (74
-clones).
+descriptor buffers' head gates and six of the request slot gates were cloned this way in the
+fourth pass (74 clones). Since then a head gate opens whenever a descriptor waits, and the pop
+selects the load at the head registers, because the pop arrives too late for a gate that is
+clocked a subtree ahead of the registers that launch it.
 
 Clock gates are ICG cells with a test enable, behind the wrapper ``mgr_clock_gate``, with
 ``scan_en`` on the test enable. They gate the wide register groups: the bank's read-data
