@@ -371,11 +371,11 @@ flop has only an inverted output, so a chain inverts at each cell.
    * - ``mgr_top``
      - 0 to 7
      - ``core_clk``
-     - a share of the top's core flops, then chains 0 to 3 of bank ``k``
+     - chains 0 to 3 of bank ``k``, then a share of the top's core flops
    * - ``mgr_top``
      - 8
      - ``ring_clk``
-     - the top's ring flops, then chain 4 of banks 0 to 3
+     - chain 4 of banks 0 to 3, then the top's ring flops
    * - ``mgr_top``
      - 9
      - ``ring_clk``
@@ -388,7 +388,11 @@ The chains are stitched once the clock tree is built. Flops on one leaf of the t
 each other, so a shift hop between them sees no variation of the tree. In the bank the
 leaves follow each other from the latest clock arrival to the earliest, so no hop between
 leaves is launched earlier than it is captured. At the top the leaves follow a snake over
-20 um columns from west to east, and the eight shares end near the bank columns they feed.
+20 um columns from west to east, which is cut into eight equal shares of the core flops.
+Each of chains 0 to 7 ends on one of the eight core flops nearest the scan ports, so that
+``scan_out`` is driven from beside its pin in functional mode. A share is given to the
+chain, and run the way, that gives the least sum of hops from the bank's ``scan_out`` pin
+to the share and from the share to the chain's last flop.
 The scan ports of both levels have a buffer at the pin.
 
 Floorplan
