@@ -86,7 +86,65 @@ left hold at -38.1 ps on the ``link_state`` port registers (``RSZ-0064``). 1,377
 new or resized, so 2,397 nets were routed again, with every other cell locked.
 Its router ended its first pass with 6,885 violations and its second with 1,289, and then
 stopped on a pin without an access point (``DRT-1231``), as the bank's trial did
-(``bank_route.rst``), so the fourth pass has no final database, GDS, views or sign-off run.
+(``bank_route.rst``)::
+
+    [ERROR DRT-1231] Pin u_request_lane1.gen_slot\[0\].entry\[178\]$_DFF_P_/D does not have access point
+
+The router's source raises this error when a pin that a worker must connect has no access
+point inside the worker's box, and the pin's own access analysis at the start of the run
+had found none missing (``#stdCellPinNoAp = 0``), so the failure is one of the incremental
+search over partly routed nets. The repair stage now keeps the global-route guides and
+removes the wires of every signal net, so the router starts as it did in the route stage
+(commit ``1ae7ba1``, branch ``pass4`` as ``82fa8ae`` on the fourth pass's stage scripts).
+
+Post-route repair with every net routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same routed database and SPEF the repair added the same 38 slew buffers and 1,338
+hold buffers (1,377 cells new or resized), and the router then took 62,665 nets from their
+guides. It converged in seven iterations and 100 minutes on 10 threads, at a peak of 22.3
+GB, while a bank route ran beside it on 5 threads::
+
+    [INFO DRT-0199]   Number of violations = 18486.
+    [INFO DRT-0199]   Number of violations = 2109.
+    [INFO DRT-0199]   Number of violations = 1089.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The finishing stage's extraction then read, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before repair
+     - final
+   * - setup WNS / TNS at SS
+     - 
+     - -100.2 / -5,643.1 ps
+   * - hold WNS / TNS at FF
+     - -68.0 ps (3,375 endpoints)
+     - -36.9 / -4,049.6 ps
+   * - pins over 320 ps slew at SS
+     - 53
+     - 24 (worst ``place23414/A`` 542.8 ps)
+   * - cell area with banks
+     - 196,864 um\ :sup:`2`
+     - 196,965 um\ :sup:`2`, 69%
+
+The worst setup paths are the scan hop from ``u_bank7/scan_out[3]`` to
+``u_egress_credits.gen_counter[120].count[5]/SI`` (-100.2 ps), the head compare of buffers 5
+and 7 from ``read_pointer[8]`` to ``next_go`` (-87.4 and -82.8 ps), ``scan_in[7]`` into
+``u_bank7`` (-85.0 ps) and the head gate of buffer 4 (-66.5 ps). Hold is worst at the
+``link_state`` port registers (-36.9 ps at ``link_pin[104]``).
+
+The slew repair did not hold on the long scan hops: it judged the nets that it split
+without wire parasitics (``EST-0027``, since only the SPEF was read), and their rerouted
+wires read slower again. Two changes on main since the fourth pass act on these paths and
+were not in it: the top's shares are stitched by the shortest end hops and join at the bank's
+pin (``be61b52``), and the head gates no longer carry the pop (``edae5fa``).
 
 Third pass: to GDS and sign-off
 -------------------------------

@@ -23,10 +23,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 
-# The extracted wires read up to 15 ps slower than these estimates on the match stage's wide select
-# nets (+5.3 ps here, -9.9 ps extracted), so setup is repaired with a margin.
+# The extracted wires read up to 45 ps slower than these estimates on the match stage's wide select
+# nets (u_match.result_masked[118]: +35.0 ps here, -9.6 ps extracted, most of it in the wire to one of
+# a BUFx5's 78 loads), so setup is repaired with a margin.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -setup_margin 20
+repair_timing -setup -skip_last_gasp -setup_margin 50
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # Hold buffers on the shift paths load the scan inputs: the first routed bank kept eight pins over the
 # slow corner's 320 ps slew limit, four of them seen here already. Slew is repaired again with a margin,
