@@ -328,9 +328,11 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Figures from ``boundary_by_bank.csv`` of ``make check-flat`` on the final netlists, the
-worst of the bank's groups (from the top, to the top, from other banks). No run has been
-made yet, so the table is empty.
+Flat timing of the fourth pass (``boundary_by_bank.csv`` of ``make check-flat``, commit
+``82fa8ae``, both netlists with every bank's SPEF) gives the worst slack of each bank's
+boundary paths over its groups (from the top, to the top, from other banks), with the group
+in parentheses. The bank netlist is the same at all eight placements, so the differences come
+from the top's wires and the clock arrival at each bank.
 
 .. list-table::
    :header-rows: 1
@@ -338,201 +340,175 @@ made yet, so the table is empty.
    * - bank instance
      - mode
      - corner
-     - worst setup slack
-     - worst hold slack
-     - run
+     - worst setup slack (ps)
+     - worst hold slack (ps)
    * - ``u_bank0``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -115.4 (to top)
+     - -27.9 (from top)
    * - ``u_bank0``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +178.9 (from top)
+     - -83.3 (from top)
    * - ``u_bank0``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5358.9 (from top)
+     - -27.9 (from top)
    * - ``u_bank0``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5530.4 (from top)
+     - -83.3 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - 
-     - 
-     - 
+     - +24.6 (from top)
+     - -111.0 (from top)
    * - ``u_bank1``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +212.0 (from top)
+     - -99.4 (from top)
    * - ``u_bank1``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5464.2 (from top)
+     - -111.0 (from top)
    * - ``u_bank1``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5647.9 (from top)
+     - -99.4 (from top)
    * - ``u_bank2``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -47.5 (to top)
+     - -26.5 (from top)
    * - ``u_bank2``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +173.8 (from top)
+     - -46.1 (from top)
    * - ``u_bank2``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5441.5 (from top)
+     - -26.5 (from top)
    * - ``u_bank2``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5609.7 (from top)
+     - -46.1 (from top)
    * - ``u_bank3``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -115.8 (to top)
+     - +9.1 (from top)
    * - ``u_bank3``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +222.5 (from top)
+     - -18.5 (from top)
    * - ``u_bank3``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5500.9 (from top)
+     - +9.1 (from top)
    * - ``u_bank3``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5658.4 (from top)
+     - -18.5 (from top)
    * - ``u_bank4``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -153.5 (to top)
+     - -83.7 (from top)
    * - ``u_bank4``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +110.8 (from top)
+     - -96.7 (from top)
    * - ``u_bank4``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5330.1 (from top)
+     - -83.7 (from top)
    * - ``u_bank4``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5483.3 (from top)
+     - -96.7 (from top)
    * - ``u_bank5``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -90.8 (to top)
+     - -66.2 (from top)
    * - ``u_bank5``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +209.3 (from top)
+     - -63.2 (from top)
    * - ``u_bank5``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5483.3 (from top)
+     - -66.2 (from top)
    * - ``u_bank5``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5645.2 (from top)
+     - -63.2 (from top)
    * - ``u_bank6``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -121.3 (to top)
+     - -50.6 (from top)
    * - ``u_bank6``
      - func
      - fast
-     - 
-     - 
-     - 
+     - +97.2 (from top)
+     - -50.6 (from top)
    * - ``u_bank6``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5352.4 (from top)
+     - -50.6 (from top)
    * - ``u_bank6``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5533.1 (from top)
+     - -50.6 (from top)
    * - ``u_bank7``
      - func
      - slow
-     - 
-     - 
-     - 
+     - -323.3 (to top)
+     - -34.1 (from top)
    * - ``u_bank7``
      - func
      - fast
-     - 
-     - 
-     - 
+     - -9.0 (from top)
+     - -33.8 (from top)
    * - ``u_bank7``
      - shift
      - slow
-     - 
-     - 
-     - 
+     - +5169.4 (from top)
+     - -34.1 (from top)
    * - ``u_bank7``
      - shift
      - fast
-     - 
-     - 
-     - 
+     - +5426.9 (from top)
+     - -33.8 (from top)
+
+Every bank misses hold from the top at FF, at its ``ring_reset`` and ``core_reset``
+registers behind the reset distribution's last stage, and setup to the top in functional
+mode at SS, on scan hops into the top's flops and on bank 2's ``cpy_port`` to its buffer's
+``next_go``. Shift mode meets setup everywhere. The budgets above therefore do not hold at
+these placements yet, and the causes are the top's clock arrival against the banks' (see
+Clocks) and the reset distribution's hold, both open.
 
 Latency by bank
 ---------------
@@ -658,19 +634,22 @@ in the bank and 1.5% at the top, 2.0% in all.
      - 40.6 mW, 34.4 mW of it in the memories (est.)
      - first bank sign-off run, ``runs/bank_route.rst``
    * - bank static drop
-     - 0.61% VDD, 0.89% VSS (6.2 mV), limit 0.5%
-     - bank rebuild, ``runs/bank_route.rst`` (``b7ad699``)
+     - 0.35% VDD, 0.32% VSS, limit 0.5%
+     - bank sign-off run of ``make signoff``, ``runs/bank_route.rst`` (``a0c7ca3``)
    * - top static drop
-     - 1.95% VDD (13.7 mV at ``u_bank0``), 2.09% VSS (14.6 mV at ``u_bank6``), limit 1.5%
-     - top sign-off run, third pass of ``runs/top_route.rst`` (``86a0cf0``)
+     - 1.57% VDD (11.0 mV in ``u_bank4``), 1.80% VSS (12.6 mV in ``u_bank6``), limit 1.5%
+     - release 1.0, ``signoff --only ir``, fourth pass of ``runs/top_route.rst`` (``9faf02f``)
 
-A trial of the bank with M5 straps at half pitch read 0.35% (VDD) and 0.33% (VSS). Those
-straps are in the bank's flow, but no full build has measured them yet.
+At the top the worst points lie in the middle of the banks, and the drop map
+(``runs/mgr_top_drop.png``) rises from each bank's edges towards its centre, so the joins
+between the top's M7 straps and the banks' M6 pins are the first place to look. The two
+levels together read about 1.9% (VDD) and 2.1% (VSS) against the 2.0% budget.
 
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` with its figure.
+Each item below stands in ``signoff/pending`` with its figure, from release 1.0 unless said
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -679,32 +658,26 @@ Each item below stands in ``signoff/pending`` with its figure.
      - item
      - state
    * - bank
-     - static drop
-     - 0.61% and 0.89% against 0.5%, at the memories' clock buffers
-   * - bank
-     - routing
-     - one M4 spacing marker beside the status memory
-   * - top
-     - clocks
-     - port-register skew 103 ps against 47 ps on ``core_clk`` at SS, and clock slew up to 136 ps against 60 ps at TT on 55 pins
+     - slew
+     - one pin at 322.8 ps against 320 ps in the release; none on main, whose rebuild missed setup by 9.6 ps on extracted wires
    * - top
      - slack
-     - setup -54.4 ps at SS at the descriptor buffers' head clock gates, hold -32.2 ps at FF at ``u_bank4/ring_rst_n``, from the bank's views
+     - setup -100.7 ps at SS (scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF at the banks' ``ring_rst_n``, from the bank's views
    * - top
      - flat timing and clock levels
-     - setup -123.7 ps at SS, and hold -111.4 ps at SS and -97.1 ps at FF at the banks' ring reset registers, with a ``core_clk`` port-register pair 218.7 ps from the mean skew against 50 ps
+     - setup -323.3 ps at SS on a scan hop from bank 7, hold -111.0 ps at SS and -99.4 ps at FF at the banks' reset registers; the banks' registers arrive 130 to 167 ps after the top's
+   * - top
+     - clocks
+     - port-register skew 100.7 ps against 47 ps on ``core_clk`` at SS, clock slew up to 196 ps against 60 ps at TT on 72 pins
    * - top
      - electrical
-     - 48 pins over the 320 ps slew limit at SS
+     - 34 pins over the 320 ps slew limit at SS, worst 542.8 ps on a scan hop
    * - top
      - static drop
-     - 1.95% and 2.09% against 1.5%
+     - 1.57% and 1.80% against 1.5%
    * - top
-     - routing, DRC, LVS
-     - 938 markers and 30 shorts left where detailed routing stopped after three iterations, 3,976 n-wells without a tap
-   * - top
-     - equivalence
-     - the banks' 40 scan inputs, wired in the RTL since and not yet compared again, and 5 registers whose next states are undecided
+     - LVS
+     - 3,936 n-wells without a tap
    * - both
      - record
-     - the bank has no passing run, so the top's level check waits, and ``make signoff`` has not run in one go
+     - neither level has a passing run, and ``make signoff`` has not run in one go

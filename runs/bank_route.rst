@@ -352,3 +352,52 @@ A second try also removed the wires of every cell within 2 um of a new cell (2,5
 4,012 nets) and stopped on the same pin after 15 minutes, so the pin loses its access to a
 new cell legalized beside it, not to the wires around it. Placement padding around the
 new cells is the next thing to try. The bank's slew pin therefore stays open.
+
+Margins at global route instead of a post-route repair
+------------------------------------------------------
+
+The bank's one slew miss and the setup figures below come from the same cause: the
+global-route estimate reads long wires faster than extraction. On the clean run's database
+the scan hop above read 268.7 ps with placement estimates, 259.1 ps with global-route
+estimates and 322.8 ps on the extracted wires, 25% more, so the second slew repair after
+global route now has a margin of 30% instead of 15% (``3cceb46``). The pin-order files had
+changed the floorplan stage's inputs since the clean run, so the bank was rebuilt from its
+floorplan on the committed files (identical placement of the pins).
+
+That rebuild (8 threads, beside the top's post-route repair) had no pin over the slew limit
+and routed to no violation, but setup on the extracted wires read -9.85 ps at SS, against
++5.25 ps after global route::
+
+    Startpoint: u_lookup_tables.status[16]$_DFF_P_
+    Endpoint: u_match.result_masked[118]$_DFF_P_
+                     -9.85   slack (VIOLATED)
+
+A setup margin of 20 ps at global route (``aebc5ad``) took the global-route figure to +20.2
+ps and left the extracted one at -9.60 ps on the same path, with 15 endpoints under zero. Its
+sign-off run read ``electrical`` clean (the pending row has nothing left to excuse) and
+``slack`` failed on that path alone. The path's cells were the same in both runs. A scratch
+session on the routed database timed it three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - ``place1749/Y`` (BUFx5, 78 loads)
+     - ``_23262_/Y`` (OA22x2)
+     - slack
+   * - placement estimate
+     - 108.2 ps
+     - 92.1 ps
+     - +62.0 ps
+   * - global-route estimate
+     - 108.5 ps
+     - 125.6 ps
+     - +35.0 ps
+   * - extracted
+     - 109.6 ps
+     - 162.1 ps
+     - -9.6 ps
+
+The OA22's own input slew is nearly the same in all three, so the 36.5 ps is the wire from
+the BUFx5 to this one of its 78 loads. The margin after global route is now 50 ps
+(``f5ced3e``), which covers the gap seen here.

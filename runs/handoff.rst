@@ -103,9 +103,69 @@ The first of these runs also showed that ``make handoff`` kept the cut LEF, sinc
 newer than its source. Every copy is now compared with its source on each call, and a
 second ``make handoff`` restored the LEF.
 
-Not run
--------
+Release 1.0 hand-off
+--------------------
 
-The top's hand-off and read-back wait for its build (``top-final``, ``top-views``). Its
-OpenROAD session uses ``tests/cases/handoff/mgr_top_shell.v`` and its timing sessions read
-the bank's Liberty from the bank's folder; neither has been run.
+``make handoff handoff-readback`` on the release build (branch ``pass4``, ``9faf02f``), with
+the bank's final files held as built (``make -o``, ``make_signoff.rst``), wrote 18 views of
+both levels and read every one back::
+
+    hand-off of 9faf02f, written 2026-12-23 06:25:08 UTC, 18 views of mgr_bank, mgr_top
+    mgr_bank run: build/mgr_bank/6_final.odb, sha256 3c5952ca6f6cd88f, stage inputs d253dab3b7cb23fa
+    mgr_top run: build/mgr_top/6_final.odb, sha256 6e7a8148787813b3, stage inputs 7ec2aba3d1faa962
+    pass  hand-off read-back, 18 views of mgr_bank, mgr_top
+
+The bank's figures are those of the first read-back above. The top's stream holds 230 cells
+(the memories' four empty), its LEF and Liberty placed in a test design, and its netlist,
+SPEF and SDC timed in OpenSTA against the top's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - func
+     - slow
+     - -100.5
+     - -100.7
+     - -5.0
+     - -5.0
+   * - func
+     - typical
+     - +27.5
+     - +28.1
+     - -24.8
+     - -24.8
+   * - func
+     - fast
+     - +105.3
+     - +105.4
+     - -36.9
+     - -36.9
+   * - shift
+     - slow
+     - +5,243.5
+     - +5,262.1
+     - -5.0
+     - -5.0
+   * - shift
+     - typical
+     - +5,416.8
+     - +5,416.8
+     - -24.8
+     - -24.8
+   * - shift
+     - fast
+     - +5,516.9
+     - +5,516.9
+     - -36.9
+     - -36.9
+
+Hold agrees everywhere and setup within 0.6 ps, except in shift mode at SS, where the
+read-back's worst (``ring_out_data[2]``) is 18.6 ps below sign-off's; that difference was
+not traced. The arc from ``core_clk`` to ``desc0_valid`` in the top's Liberty reads 726.2
+ps at slow, 550.9 ps at typical and 450.0 ps at fast.

@@ -26,6 +26,9 @@ Attempts
    * - 4
      - ``c8cb514``
      - the same folder, continued from the top's clock tree stage
+   * - 4, continued
+     - ``82fa8ae``, ``9faf02f`` (branch ``pass4``)
+     - the same folder, continued from the top's post-route repair: final database, GDS, views, sign-off run of the top, own checks, hand-off
 
 The first failure was the flow's own. ``make signoff`` calls ``make -k`` for its three parts,
 and the ORFS runs inherited the flags, where the word ``k`` of ``MAKEFLAGS`` was read as a
@@ -42,3 +45,34 @@ The fourth attempt routed the top to no violation and stopped in the top's post-
 repair stage, whose router failed on a pin without an access point (``DRT-1231``,
 ``top_route.rst``). The sign-off run of the top and the project's own checks did not run.
 
+
+The fourth attempt was continued on branch ``pass4``: commit ``c8cb514`` with the repair
+stage that routes every net again from the kept guides (``82fa8ae``) and the power sources
+regenerated for the 5 um straps (``9faf02f``). The stamps held every earlier stage, so only
+the repair, finishing, stream and views ran, then ``make -k signoff-top checks`` with the
+bank's final files held as built (``make -o``), since the bank's folder had been shared with a
+bank rebuild on main by a link and its database, netlist and SPEF were overwritten at 03:42.
+They were restored from copies of the same run: the database from the bank sign-off run's
+``layout/final.odb`` (sha256 ``3c5952ca``, equal to the one in the hand-off manifest), the
+netlist, SPEF, stream and views from the first hand-off (sha256 equal to the manifest's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - peak memory
+     - result
+   * - extraction, repair on extracted wires, detailed route, finishing, stream
+     - 1 h 51 min (100 min of routing on 10 threads)
+     - 22.8 GB
+     - 0 violations after 7 iterations
+   * - views, sign-off run of the top, own checks
+     - 1 h 44 min (DRC 75 min of it)
+     - 17.9 GB
+     - ``SIGNOFF FAIL``, see ``top_route.rst``; scan and reset simulations pass, flat timing and clock levels fail
+
+The top's detailed route and the sign-off run did not overlap. A bank route on 5 threads ran
+beside the repair stage, which slowed both. ``make signoff`` has therefore still not run in
+one go from a clean checkout; the stage times above put such a run at about six and a half
+hours on this machine.

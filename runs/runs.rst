@@ -6,9 +6,11 @@ One row per run that decided something. Setup is at SS and hold at FF, with 5% O
 timing is typical only. Area is standard-cell area with the utilization of the core. The
 records beside this file give each run's reports, cause and fix.
 
-The RTL is frozen at commit ``6ea27f8``, whose last change clears ``cpy_last`` and
-``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Every run from the
-bank's routing on is made on that RTL.
+The RTL was frozen at commit ``6ea27f8``, whose last change clears ``cpy_last`` and
+``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Two later changes
+were asked for by reports: ``86561c6`` wires the banks' scan chains in the top's RTL (the
+equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' head gates
+(setup at those gates). The bank's RTL has not changed since ``6ea27f8``.
 
 .. list-table::
    :header-rows: 1
@@ -273,5 +275,36 @@ bank's routing on is made on that RTL.
      - 
      - 196,864 um\ :sup:`2` with banks, 69%
      - ``top_route.rst``
+   * - top
+     - fourth pass, repair with every net rerouted (``82fa8ae``)
+     - detailed route 7 iterations; GDS; views; sign-off run
+     - -100.7 (sign-off); -323.3 flat
+     - -6,589 (sign-off)
+     - -36.9 (sign-off); -111.0 flat (SS)
+     - 0
+     - 0
+     - 196,965 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``, ``make_signoff.rst``
+   * - bank
+     - slew margin 30% (``3cceb46``)
+     - GDS, views
+     - -9.85
+     - -79.1
+     - +3.4
+     - 0
+     - 0
+     - 12,432 um\ :sup:`2`, 55%
+     - ``bank_route.rst``
+   * - bank
+     - setup margin 20 ps (``aebc5ad``)
+     - GDS, views, sign-off run (slack fails)
+     - -9.6 (sign-off)
+     - -74.2
+     - +3.3
+     - 0
+     - 0
+     - 
+     - ``bank_route.rst``
+
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

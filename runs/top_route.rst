@@ -146,6 +146,103 @@ wires read slower again. Two changes on main since the fourth pass act on these 
 were not in it: the top's shares are stitched by the shortest end hops and join at the bank's
 pin (``be61b52``), and the head gates no longer carry the pop (``edae5fa``).
 
+Fourth pass: sign-off run and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of the routed top (commit ``82fa8ae`` of branch ``pass4``, with the bank of
+``c8cb514``) read::
+
+    SIGNOFF FAIL mgr_top (not signed off): 19 passed; failed: equiv, rtl, routing, drc;
+    open: ir, lvs, slack, clocks, electrical, levels, record
+
+``equiv``, ``rtl``, ``routing`` and ``drc`` failed only because their pending rows had
+nothing left to excuse: the equivalence check now passes with the banks' chains wired in the
+RTL, the RTL check decides every register, the routing check finds nothing, and DRC judged no
+marker in 580 of the die's 2,898 windows. Those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third pass (``86a0cf0``)
+     - fourth pass
+   * - setup at SS, func
+     - -54.4 ps, 187 endpoints
+     - -100.7 ps, 284 endpoints (``scan_in[7]`` into ``u_bank7``, then the bank 7 scan hop, the head compare of buffers 5 and 7, the head gate of buffer 4)
+   * - output setup at SS
+     - -6.3 ps (``scan_out[0]``)
+     - -15.3 ps (``scan_out[3]``)
+   * - hold at FF, both modes
+     - -32.2 ps, 185 endpoints
+     - -36.9 ps, 294 endpoints (``bank_ring_rst_n[1]`` to ``u_bank1/ring_rst_n``)
+   * - port-register skew, core_clk at SS
+     - 103 ps (limit 47)
+     - 100.7 ps, 115 of 1,961 port registers
+   * - clock slew at TT
+     - 136 ps on 55 pins (limit 60)
+     - 196 ps on 72 pins (``u_ring_port.chain_in_data[1]``)
+   * - pins over 320 ps slew at SS
+     - 48
+     - 34 (``place23414/A`` 542.8 ps)
+   * - routing, DRC
+     - 938 markers, 68 DRC markers
+     - none
+   * - LVS
+     - 3,976 n-wells without a tap, 30 shorts
+     - 3,936 n-wells without a tap, no short
+   * - static drop
+     - 1.95% VDD, 2.09% VSS
+     - 1.57% VDD, 1.80% VSS (after 1.59% VDD and no VSS figure with the sources of the earlier strap pitch)
+
+The drop was first read with the power sources committed at ``6ea27f8``, for the earlier strap
+pitch: the rule that writes
+them from the bump array was never reached, since ``signoff-top`` named the file by a
+relative path and the rule by an absolute one. The rule is now named as it is made
+(``8f1d6a9``, ``9faf02f`` on ``pass4``). The ``ir`` check alone on the regenerated sources
+(1,008 VDD and 416 VSS points on the M9 straps under the bumps) read::
+
+    fail drop/VDD: 1.5739 % (at most 1.5), 11 mV at u_bank4 (96.258, 78.927)
+    fail drop/VSS: 1.8034 % (at most 1.5), 12.6 mV at u_bank6 (421.122, 78.543)
+
+against 1.95% and 2.09% in the third pass. The drop map (``mgr_top_drop.png``, VDD left,
+VSS right, 0 to 12.6 mV, drawn by ``flow/scripts/drop_picture.py``) puts every worst point in
+the middle of a bank and shows each bank's drop rising from its edges towards a square in
+its centre, while the spine and channels stay low. This suggests that the current reaches the banks'
+M6 grid mostly at their edges rather than through the M7 straps that cross them; the joins
+between the top's M7 straps and the banks' M6 pins are the next thing to read.
+
+The own checks on the final netlists: the scan shift simulation passed on every chain (6,643
+bank flops, 64,950 at the top), the reset simulation passed at both levels, the floorplan
+checks passed, and the SLVT share is 9.7% in the bank and 6.7% at the top (4,200 of 62,368
+cells). Flat timing (``scripts/flat_timing.py``, both netlists with every bank's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func, SS
+     - -323.3 / -42,828 (``u_egress_credits.gen_counter[120].count[5]/SI``)
+     - -111.0 / -1,005 (``u_bank1/ring_reset``)
+   * - func, FF
+     - -9.0 / -9.0
+     - -99.4 / -18,091
+   * - shift, SS
+     - +127.3
+     - -111.0 / -1,011
+   * - shift, FF
+     - +430.9
+     - -99.4 / -18,121
+
+In flat timing the banks' ``core_clk`` registers arrive at 679 to 716 ps (bank means) and the
+top's at a mean of 548.9 ps at SS, against 613 ps on the clock stage's estimates: the top's
+tree is again faster when extracted than estimated, and the banks' pins were aimed 187.9 ps
+before a target that the top's registers do not reach. The clock-level check's furthest
+``core_clk`` pair lies 278.8 ps from the mean skew (``u_link_state.link_column[145]`` to
+``u_bank1/link_up[17]``) and ``ring_clk``'s 261.1 ps. These are the same class as the third
+pass's and stay open.
+
 Third pass: to GDS and sign-off
 -------------------------------
 

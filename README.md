@@ -11,9 +11,43 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the fourth pass (detailed routing, before fill): the eight banks as outlines
-around the spine's cells and wiring, and the pins on the west, east and north edges, with
-the supply nets and the M8 and M9 straps hidden.
+The routed top of release 1.0: the eight banks as outlines around the spine's cells and
+wiring, and the pins on the west, east and north edges, with the supply nets and the M8 and
+M9 straps hidden.
+
+## Release 1.0
+
+Release 1.0 is the fourth pass, tagged `v1.0` on commit 9faf02f of branch `pass4`
+(commit c8cb514 with the post-route repair that routes every net again, 82fa8ae, and the
+regenerated power sources of the top, 9faf02f). Its bank was built from an empty folder by
+`make signoff` of a0c7ca3, and its top continued in the same folder (runs/make_signoff.rst),
+so the release did not come from one clean `make signoff`.
+
+Neither level is signed off. The bank's sign-off run reads `SIGNOFF OPEN` with one pin
+2.8 ps over the slew limit. The top's reads `SIGNOFF FAIL`: routing, DRC, equivalence and
+the RTL check now pass (their pending rows are removed), and timing, clocks, slew, static
+drop and n-well taps stay open with the figures below. Integration can place the views and
+read their timing, but the top's timing across the levels is not closed.
+
+The hand-off views of the release are written by `make handoff` from that build and read
+back by `make handoff-readback` (runs/handoff.rst):
+
+| view | bank | top |
+|---|---|---|
+| GDS | `mgr_bank.gds` (memories as empty cells) | `mgr_top.gds`, the bank's stream merged |
+| abstract | `mgr_bank.lef` | `mgr_top.lef` |
+| Liberty, slow, typical, fast | `mgr_bank_{slow,typical,fast}.lib` | `mgr_top_{slow,typical,fast}.lib` |
+| routed netlist | `mgr_bank.v` | `mgr_top.v`, banks as instances |
+| SPEF | `mgr_bank.spef` | `mgr_top.spef`, banks excluded |
+| constraints | `mgr_bank_func.sdc`, `mgr_bank_shift.sdc` | `mgr_top_func.sdc`, `mgr_top_shift.sdc` |
+| manifest | `manifest.json`, `manifest.txt` (size, sha256, commit and run of every view) | |
+
+Main has moved on since the release. The bank's route stage repairs slew and setup with
+margins that cover the extraction (its rebuild with the slew margin has no slew miss), the
+descriptor buffers' head gates no longer carry the pop, and the top's scan shares join at
+the bank pins and end beside the scan ports. A top built on main reached setup -37.2 ps
+after its clock tree stage against -117.8 ps in the fourth pass (runs/top_route.rst). None
+of these is in the release.
 
 ## Targets and results
 
@@ -22,44 +56,42 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run of `make signoff`, c8cb514 (runs/make_signoff.rst) |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, 82fa8ae |
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
-| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI from e680ba4 |
+| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI from e680ba4 and in the top's sign-off run, 82fa8ae |
 | mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), in each of two draws | `signoff --only lock,design,bench,mutants`, default and `--seed 2`, 9664d7b (doc/verification.rst) |
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
 | bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
 | top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
 | bank setup and hold, routed | not negative in every mode and corner | setup +6.7 ps at SS, hold +3.3 ps at FF, both modes | bank sign-off run of `make signoff`, c8cb514 (runs/bank_route.rst) |
-| bank slew, routed | at most 320 ps at SS | one pin at 322.8 ps, a 104 um scan hop | as above; open |
+| bank slew, routed | at most 320 ps at SS | one pin at 322.8 ps, a 104 um scan hop; none in the rebuild of aebc5ad, whose setup read -9.6 ps | as above; open |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
-| top setup at SS, placed | WNS no worse than -47 ps | +0.2 ps, TNS 0, with scan flops (ideal clocks, placed bank's Liberty) | runs/top_place.rst run 4, 6ea27f8 |
-| top setup and hold, routed | not negative in every mode and corner | setup -54.4 ps at SS (187 endpoints, the descriptor buffers' head clock gates), hold -32.2 ps at FF (185 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 86a0cf0 (runs/top_route.rst, third pass); open |
-| flat timing across the levels | not negative | setup -123.7 ps at SS, hold -111.4 ps at SS and -97.1 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 86a0cf0; open |
-| clock levels | port-register pairs within 50 ps of the mean skew | 218.7 ps (core_clk), 212.1 ps (ring_clk); banks' registers about 90 ps after the top's | `scripts/flat_timing.py --clock-levels`, 86a0cf0; open |
-| top routing | no marker | fourth pass: no violation after five detailed-route iterations, not yet read by sign-off; third pass: 938 markers after three | `make top-route`, c8cb514 (runs/top_route.rst); top sign-off run, 86a0cf0; open |
-| top static drop | at most 1.5% | 2.09% (VSS), 1.95% (VDD) at the floorplan's bumps; the fourth pass's M8 and M9 straps at half the pitch are not yet measured | top sign-off run, 86a0cf0; open |
+| top setup and hold, routed | not negative in every mode and corner | setup -100.7 ps at SS (284 endpoints, scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF (294 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 82fa8ae (runs/top_route.rst, fourth pass); open |
+| flat timing across the levels | not negative | setup -323.3 ps at SS (a scan hop from bank 7), hold -111.0 ps at SS and -99.4 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 82fa8ae; open |
+| clock levels | port-register pairs within 50 ps of the mean skew | 278.8 ps (core_clk), 261.1 ps (ring_clk); banks' registers 130 to 167 ps after the top's | `scripts/flat_timing.py --clock-levels`, 82fa8ae; open |
+| top port-register skew | at most 47 ps | 100.7 ps on core_clk at SS | top sign-off run, 82fa8ae; open |
+| top slew, routed | at most 320 ps at SS | 34 pins over, worst 542.8 ps on a scan hop | as above; open |
+| top routing and DRC | no marker | none (routing check, and DRC on 580 windows) | as above |
+| top LVS | every n-well tapped, no short | no short; 3,936 n-wells reach no tap | as above; open |
+| top static drop | at most 1.5% | 1.57% (VDD, 11.0 mV in `u_bank4`), 1.80% (VSS, 12.6 mV in `u_bank6`); drop map runs/mgr_top_drop.png | `signoff --only ir` on the release build, 9faf02f; open |
+| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 7.2% (4,331 of 59,820 cells), both routed | scripts/check_slvt.tcl on the final databases, 86a0cf0 |
-| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check, runs/top_place.rst |
+| SLVT share | at most 25% at each level | bank 9.7%, top 6.7% (4,200 of 62,368 cells), both routed | scripts/check_slvt.tcl on the final databases, 82fa8ae |
+| channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py` on the final netlists of both levels, 86a0cf0 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, 86a0cf0 |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py` on the final netlists of both levels, 82fa8ae |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, 82fa8ae |
 | everything else in the limits | SIGNOFF PASS at both levels | not signed off | signoff/pending |
 
-The design is not signed off, and release 1.0 is not declared. The bank is rebuilt from an
-empty folder by `make signoff` (commit a0c7ca3, the same bank as c8cb514) and its sign-off
-run reads `SIGNOFF OPEN`: 28 checks pass, the static drop and routing now among them, and one
-pin 2.8 ps over the slew limit stays open. The top's fourth pass, on c8cb514, reached
-detailed routing with no violation in five iterations and went into its post-route
-repair, but had no sign-off run of its own, so the top's rows above that name commit 86a0cf0
-are from the third pass, and the fourth pass's own figures are in
-runs/top_route.rst and runs/top_clock.rst. `make signoff` has not yet run in one go
-(runs/make_signoff.rst). Every open item stands in `signoff/pending` with its figure.
+`make signoff` has not yet run in one go from a clean checkout (runs/make_signoff.rst).
+Every open item stands in `signoff/pending` with its figure.
 
-The RTL is frozen at commit 6ea27f8, with one later change: 86561c6 wires the banks' scan
-chains in the top's RTL, for the equivalence check's report. A later change to `rtl/` needs a
-reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit 6ea27f8, with two later changes, each named by the report that
+asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
+check, and edae5fa takes the pop off the descriptor buffers' head gates, for the setup miss
+at those gates. The second is on main only, checked by the bench, coverage and mutants but
+not yet by a build.
 
 ![mgr_bank routed](runs/mgr_bank_routed.png)
 
