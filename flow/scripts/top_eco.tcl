@@ -46,19 +46,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Every signal net is routed again from the kept guides. With only the new cells' nets rerouted, the
+# router stopped in its third pass with DRT-1231 on a flop's D pin that the repair had not touched.
 set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
       dict set nets [$net getName] $net
     }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
