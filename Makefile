@@ -179,7 +179,7 @@ signoff:
 signoff-bank: bank-final bank-views
 	$(SIGNOFF) signoff/mgr_bank.toml --out build/signoff/mgr_bank
 
-signoff-top: top-final top-views $(TOP_NETLIST) signoff/mgr_top.power.toml
+signoff-top: top-final top-views $(TOP_NETLIST) $(TOP_ROOT)/signoff/mgr_top.power.toml
 	$(SIGNOFF) signoff/mgr_top.toml --out build/signoff/mgr_top
 
 checks: check-floorplan check-slvt check-scan check-reset check-flat check-clock-levels check-latency
