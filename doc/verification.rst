@@ -162,6 +162,12 @@ change are of commit ``86561c6``, run from an export of the commit and so withou
      - 20 of 20
      - 16
 
+The change to the descriptor buffers' head gate (``edae5fa``, the pop taken off the gate's
+enable and put on the head registers' load) was run through ``--only
+lock,design,bench,coverage,mutants`` of ``mgr_top`` before it was committed: every bench
+entry passed, coverage held, and the mutants check passed in the default draw. The second
+draw was not run on it.
+
 Mutant 21 leaves the first stage of the ring reset synchronizer
 (``u_reset_distribution.u_ring_sync.first_stage``) without a reset, so ``ring_in_ready``
 rises at the fifth ring edge after release. Each run checks the release at start-up and
