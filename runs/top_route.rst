@@ -243,6 +243,47 @@ before a target that the top's registers do not reach. The clock-level check's f
 ``u_bank1/link_up[17]``) and ``ring_clk``'s 261.1 ps. These are the same class as the third
 pass's and stay open.
 
+Main after the fourth pass: to global route
+-------------------------------------------
+
+The top was built on main (commit ``8f1d6a9``, with the bank of ``aebc5ad``) to global route,
+to judge the head gate change (``edae5fa``) and the new stitching (``be61b52``) before a full
+pass. With the pop off the head gates' enables, only two gates were still cloned (11 clones,
+against 14 gates and 74 clones), and the stitching gave its shares to the chains in the order
+4, 0, 5, 6, 1, 2, 7, 3 with 3,696.5 um of end hops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth pass (``c8cb514``)
+     - main (``8f1d6a9``)
+   * - setup after the tree, WNS / TNS
+     - -117.8 / -5,370 ps
+     - -37.2 / -1,295 ps
+   * - setup after global route, WNS / TNS
+     - -92.8 / -12,758 ps
+     - -71.5 / -15,670 ps
+   * - hold after global route
+     - -15.0 ps
+     - +8.4 ps
+   * - hold buffers, tree and global route
+     - 4,676 and 2,777
+     - 5,668 and 2,445
+   * - core_clk register mean at SS
+     - 613 ps
+     - 671.4 ps
+   * - global route
+     - 0 overflow, 13.39%
+     - 0 overflow, 13.74%
+
+After global route the worst paths are no longer the head gates or the scan ends but the
+merge's feedback into the next cycle's credit flags: from
+``u_response_crossbar.u_merge.desc1_port[1]`` through 17 cells to buffer 3's ``stay_go``
+(-71.5 ps), the same into buffer 2's, and the head compare into ``next_go``. The balance
+target rose to 665.4 ps, since the latest group beside the banks' trunk now sets it. This
+build was not routed.
+
 Third pass: to GDS and sign-off
 -------------------------------
 
