@@ -45,9 +45,10 @@ back by `make handoff-readback` (runs/handoff.rst):
 Main has moved on since the release. The bank's route stage repairs slew and setup with
 margins that cover the extraction (its rebuild with the slew margin has no slew miss), the
 descriptor buffers' head gates no longer carry the pop, and the top's scan shares join at
-the bank pins and end beside the scan ports. A top built on main reached setup -37.2 ps
-after its clock tree stage against -117.8 ps in the fourth pass (runs/top_route.rst). None
-of these is in the release.
+the bank pins and end beside the scan ports. A top built on main to global route reached setup
+-37.2 ps after its clock tree stage and -71.5 ps after global route, against -117.8 and
+-92.8 ps in the fourth pass, with the merge's credit feedback now the worst path
+(runs/top_route.rst). None of these is in the release.
 
 ## Targets and results
 
