@@ -16,16 +16,16 @@ mgr_bank,bench_random_lookups_per_cycle,1.215
 mgr_bank,bench_workload_end_ns,4700.3
 mgr_bank,bench_workload_start_ns,2346.9
 mgr_bank,bench_write_stream_lookups_per_cycle,0.984
-mgr_bank,cell_area_um2,4284.87
+mgr_bank,cell_area_um2,4304.56
 mgr_bank,core_area_um2,22714.5
 mgr_bank,die_area_um2,23370.2
 mgr_bank,excepted_endpoints,3624
 mgr_bank,exceptions,10
-mgr_bank,hold_slack_ns,0.003321
+mgr_bank,hold_slack_ns,0.003189
 mgr_bank,max_delays_ns,0.941
 mgr_bank,period_ns,0.941
-mgr_bank,power_mw,40.6673
-mgr_bank,setup_slack_ns,0.006659
+mgr_bank,power_mw,40.6779
+mgr_bank,setup_slack_ns,0.033943
 mgr_bank,synth_cells,18821
 mgr_bank,timed_endpoints,28594
-mgr_bank,wire_length_um,256870
+mgr_bank,wire_length_um,257080
