@@ -659,7 +659,7 @@ otherwise.
      - state
    * - bank
      - slew
-     - one pin at 322.8 ps against 320 ps in the release; none on main, whose rebuild missed setup by 9.6 ps on extracted wires
+     - one pin at 322.8 ps against 320 ps in the release's bank; the bank of main (``f5ced3e``) has none and signs off (``SIGNOFF PASS``)
    * - top
      - slack
      - setup -100.7 ps at SS (scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF at the banks' ``ring_rst_n``, from the bank's views

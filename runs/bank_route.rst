@@ -401,3 +401,59 @@ session on the routed database timed it three ways:
 The OA22's own input slew is nearly the same in all three, so the 36.5 ps is the wire from
 the BUFx5 to this one of its 78 loads. The margin after global route is now 50 ps
 (``f5ced3e``), which covers the gap seen here.
+
+The bank was routed again with the 50 ps margin in a folder of its own (a copy of the
+rebuild's stages up to the clock tree, 5 threads, 1 h 25 min from global route to views,
+beside the top's runs). Setup repair after global route reached +50.5 ps (51 cells resized,
+33 buffers), detailed routing converged in seven iterations (10,047, 1,692, 1,247, 28, 9, 9,
+0), and the extracted wires read setup +33.9 ps and hold +3.2 ps. Its sign-off run
+(``signoff --record``, commit ``1bfa94a`` on ``f5ced3e``, with the bank's slew row removed
+from ``signoff/pending``) read::
+
+    PASS  electrical   13 of 13 items passed, 107 s
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  ir           2 of 2 items passed, 432 s
+    SIGNOFF PASS mgr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run (``a0c7ca3``)
+     - slew margin 30% (``3cceb46``)
+     - setup margin 20 ps (``aebc5ad``)
+     - setup margin 50 ps (``f5ced3e``)
+   * - setup at SS, extracted
+     - +6.7 ps
+     - -9.85 ps
+     - -9.6 ps
+     - +33.9 ps
+   * - hold at FF
+     - +3.3 ps
+     - +3.4 ps
+     - +3.3 ps
+     - +3.2 ps
+   * - pins over 320 ps slew
+     - 1
+     - 0
+     - 0
+     - 0
+   * - static drop VDD
+     - 0.35%
+     - 
+     - 
+     - 0.35%
+   * - cell area
+     - 12,416 um\ :sup:`2`
+     - 12,432 um\ :sup:`2`
+     - 
+     - 12,435 um\ :sup:`2`, 54.7%
+   * - sign-off
+     - OPEN (electrical)
+     - not run
+     - FAIL (slack)
+     - PASS
+
+The figures are in ``runs/signoff.csv``. Slack through the memories rests on their
+typical-only model and is an estimate. The release's top was built on the clean run's bank,
+so this bank is not in release 1.0.

@@ -305,6 +305,16 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0
      - 
      - ``bank_route.rst``
+   * - bank
+     - setup margin 50 ps (``f5ced3e``)
+     - GDS, views, sign-off run: SIGNOFF PASS
+     - +33.9 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 12,435 um\ :sup:`2`, 55%
+     - ``bank_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

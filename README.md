@@ -43,7 +43,9 @@ back by `make handoff-readback` (runs/handoff.rst):
 | manifest | `manifest.json`, `manifest.txt` (size, sha256, commit and run of every view) | |
 
 Main has moved on since the release. The bank's route stage repairs slew and setup with
-margins that cover the extraction (its rebuild with the slew margin has no slew miss), the
+margins that cover the extraction, and the bank built so (commit f5ced3e) is signed off:
+its sign-off run reads `SIGNOFF PASS` with 28 checks passed, setup +33.9 ps at SS and hold
++3.2 ps at FF (runs/bank_route.rst, runs/signoff.csv). On main, too, the
 descriptor buffers' head gates no longer carry the pop, and the top's scan shares join at
 the bank pins and end beside the scan ports. A top built on main to global route reached setup
 -37.2 ps after its clock tree stage and -71.5 ps after global route, against -117.8 and
@@ -65,8 +67,8 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
 | bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
 | top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
-| bank setup and hold, routed | not negative in every mode and corner | setup +6.7 ps at SS, hold +3.3 ps at FF, both modes | bank sign-off run of `make signoff`, c8cb514 (runs/bank_route.rst) |
-| bank slew, routed | at most 320 ps at SS | one pin at 322.8 ps, a 104 um scan hop; none in the rebuild of aebc5ad, whose setup read -9.6 ps | as above; open |
+| bank setup and hold, routed | not negative in every mode and corner | release: setup +6.7 ps at SS, hold +3.3 ps at FF, both modes; main: +33.9 ps and +3.2 ps | release: bank sign-off run of `make signoff`, c8cb514; main: bank sign-off run, f5ced3e, `SIGNOFF PASS` (runs/bank_route.rst) |
+| bank slew, routed | at most 320 ps at SS | release: one pin at 322.8 ps, a 104 um scan hop; main: none | as above; open in the release |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
 | top setup and hold, routed | not negative in every mode and corner | setup -100.7 ps at SS (284 endpoints, scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF (294 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 82fa8ae (runs/top_route.rst, fourth pass); open |
 | flat timing across the levels | not negative | setup -323.3 ps at SS (a scan hop from bank 7), hold -111.0 ps at SS and -99.4 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 82fa8ae; open |
@@ -83,7 +85,7 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
 | scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py` on the final netlists of both levels, 82fa8ae |
 | no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, 82fa8ae |
-| everything else in the limits | SIGNOFF PASS at both levels | not signed off | signoff/pending |
+| everything else in the limits | SIGNOFF PASS at both levels | bank of main signed off; release's bank and the top not | bank sign-off run, f5ced3e; signoff/pending |
 
 `make signoff` has not yet run in one go from a clean checkout (runs/make_signoff.rst).
 Every open item stands in `signoff/pending` with its figure.
