@@ -641,8 +641,9 @@ in the bank and 1.5% at the top, 2.0% in all.
      - release 1.0, ``signoff --only ir``, fourth pass of ``runs/top_route.rst`` (``9faf02f``)
 
 At the top the worst points lie in the middle of the banks, and the drop map
-(``runs/mgr_top_drop.png``) rises from each bank's edges towards its centre, so the joins
-between the top's M7 straps and the banks' M6 pins are the first place to look. The two
+(``runs/mgr_top_drop.png``) rises from each bank's edges towards its centre, although every
+crossing of a bank's M6 pins with the top's M7 straps has its via array (420 a rail over
+each bank). The two
 levels together read about 1.9% (VDD) and 2.1% (VSS) against the 2.0% budget.
 
 Open items

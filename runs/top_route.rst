@@ -207,9 +207,11 @@ relative path and the rule by an absolute one. The rule is now named as it is ma
 against 1.95% and 2.09% in the third pass. The drop map (``mgr_top_drop.png``, VDD left,
 VSS right, 0 to 12.6 mV, drawn by ``flow/scripts/drop_picture.py``) puts every worst point in
 the middle of a bank and shows each bank's drop rising from its edges towards a square in
-its centre, while the spine and channels stay low. This suggests that the current reaches the banks'
-M6 grid mostly at their edges rather than through the M7 straps that cross them; the joins
-between the top's M7 straps and the banks' M6 pins are the next thing to read.
+its centre, while the spine and channels stay low. A scratch count on the final database
+found the joins complete: over ``u_bank4`` each rail has 15 or 16 M7 straps and 420 V6 via
+arrays, one at every crossing of the bank's 28 M6 pins. How the analysis places a hardened
+block's current under its abstract, and so whether the square is the bank's own load or a
+point where the analysis sinks it, was not read, and is the next thing to look at.
 
 The own checks on the final netlists: the scan shift simulation passed on every chain (6,643
 bank flops, 64,950 at the top), the reset simulation passed at both levels, the floorplan
