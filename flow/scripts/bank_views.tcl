@@ -27,8 +27,13 @@ close $copy
 read_sdc $views/mgr_bank_views.sdc
 
 if {$routed} {
+    # The extraction annotates the database, not the timer: without the SPEF read back, the view was
+    # timed on pin loads alone and gave the bank's core_clk registers 198 ps of insertion at SS, against
+    # 263 ps on its extracted wires.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/mgr_bank_$corner.spef
+    read_spef $views/mgr_bank_$corner.spef
 } else {
     # the clock wires as the tree was built on them (bank_cts.tcl), not the platform's estimate
     set_wire_rc -clock -layer $clock_wire_layer
