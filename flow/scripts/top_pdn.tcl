@@ -8,22 +8,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump array
-# Each rail has a bump every 50 um in x and y, and the VSS array is offset by
-# half a pitch in both, so the bumps form a checkerboard. Pads are 16 um square.
-# The M8 and M9 straps repeat every 5 um per rail, so every pad covers two or
-# three straps of its own rail each way. At 1.6 um every 10 um the mesh left the
-# banks' centres, 25 um from the nearest bump, with the worst drop of the die.
+# Each rail has a bump every 50 um in x and y, and the VSS array sits half a bump
+# pitch plus half a strap pitch off the VDD array, so the bumps form a
+# checkerboard and every 16 um pad is centred on a crossing of its own rail's M8
+# and M9 straps. A pad then covers three straps of its rail each way. Centred
+# between them, as VSS was, it covers two, and the VSS drop was 1.1 mV higher.
+# At 1.6 um every 10 um the mesh left the banks' centres, 25 um from the nearest
+# bump, with the worst drop of the die.
 set bump_pitch 50.0
 set bump_pad 16.0
 set strap_pitch 5.0
 set strap_width 1.4
-set m7_pitch 10.0
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
+
+# The drop analysis sinks each bank's current at the middle of its 28 M6 supply
+# pins, which are 0.288 um wide. From there it flows along the pin to the
+# nearest M7 strap of its rail, which took 6.5 mV at 10 um. M7 straps are placed
+# every 5 um for each rail, because the top routes little signal wire on M7.
+set m7_pitch 5.0
 
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -75,14 +82,14 @@ proc strap_centres {net layer horizontal} {
 }
 
 set half [expr {$bump_pad / 2}]
-foreach net {VDD VSS} offset {0.5 1.0} {
+foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] [expr {$bump_pitch + $strap_pitch / 2}]] {
   set columns [strap_centres $net M9 0]
   set rows [strap_centres $net M8 1]
   set sources [open $::env(TOP_WORK)/$net.vsrc w]
   set points {}
   set bumps 0
-  for {set y [expr {$offset * $bump_pitch}]} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$offset * $bump_pitch}]} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  for {set y $start} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $start} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
       incr bumps
       foreach column $columns {
         if {abs($column - $x) > $half - $strap_width / 2} continue
