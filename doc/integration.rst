@@ -608,9 +608,11 @@ Power
 -----
 
 The grid is fed from a checkerboard of 16 um bumps on M9, a bump every 50 um for each
-rail: VDD at x = 25 to 675 um and y = 25 to 375 um (112 bumps), VSS at x = 50 to 650 um
-and y = 50 to 400 um (104 bumps). M8 and M9 straps, 1.4 um wide, repeat every 5 um for each
-rail, and the banks' M6 supply pins join the top's M7 straps that cross them.
+rail: VDD at x = 25 to 675 um and y = 25 to 375 um (112 bumps), VSS at x = 52.5 to 652.5 um
+and y = 52.5 to 402.5 um (104 bumps). M8 and M9 straps, 1.4 um wide, repeat every 5 um for
+each rail, and every pad is centred on a crossing of its own rail's straps, so it feeds 3 by
+3 crossings. M7 straps, 0.544 um wide, also repeat every 5 um for each rail, and the banks'
+M6 supply pins join every M7 strap that crosses them.
 
 The static drop is shared between the levels, since their drops add. The limits are 0.5%
 in the bank and 1.5% at the top, 2.0% in all.
@@ -640,11 +642,13 @@ in the bank and 1.5% at the top, 2.0% in all.
      - 1.57% VDD (11.0 mV in ``u_bank4``), 1.80% VSS (12.6 mV in ``u_bank6``), limit 1.5%
      - release 1.0, ``signoff --only ir``, fourth pass of ``runs/top_route.rst`` (``9faf02f``)
 
-At the top the worst points lie in the middle of the banks, and the drop map
-(``runs/mgr_top_drop.png``) rises from each bank's edges towards its centre, although every
-crossing of a bank's M6 pins with the top's M7 straps has its via array (420 a rail over
-each bank). The two
-levels together read about 1.9% (VDD) and 2.1% (VSS) against the 2.0% budget.
+The top's figure is read at one node for each bank. The drop analysis sinks the bank's
+whole current at the middles of its 28 M6 pins of each rail, so the figure holds the run
+along the 0.288 um pins to the nearest M7 strap, which is why the M7 straps are close. The
+release's grid had M7 straps every 10 um and VSS pads on 2 by 2 crossings, and its two
+levels together read about 1.9% (VDD) and 2.1% (VSS) against the 2.0% budget. On the
+present grid the top reads 1.13% (VDD) and 1.24% (VSS) on the release's placement and
+routing (fourth pass of ``runs/top_route.rst``), about 1.5% and 1.6% with the bank's.
 
 Open items
 ----------

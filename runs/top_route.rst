@@ -245,6 +245,73 @@ before a target that the top's registers do not reach. The clock-level check's f
 ``u_bank1/link_up[17]``) and ``ring_clk``'s 261.1 ps. These are the same class as the third
 pass's and stay open.
 
+Fourth pass: static drop under the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ir`` check gives each bank its own run's power as one figure, from the run's script::
+
+    set ::so::watts [list ... "u_bank4" "0.040667333946153975" ...]
+    psm::set_inst_power $inst [sta::cmd_scene] [dict get $::so::watts $name]
+
+That is the bank's 40.68 mW of ``runs/signoff.csv``, 58.1 mA at 0.7 V, and 325.3 mW of the
+top's 348.2 mW. OpenROAD's solver takes an instance's supply pin as one node, tied by a
+0.001 ohm edge to the centre of each of its pin shapes. The bank's abstract has 28 M6
+stripes a rail, 0.288 um wide and 150.2 um long, so the whole bank current enters at the
+middles of its stripes, on one column through the bank's centre, about 2.1 mA a stripe. The
+bank's own grid below M6 is not in the top's database and adds nothing. The voltage file has
+one row for each bank, at that node (``u_bank4,VDD,M1,96.2580,78.9270,0.688983``), and the
+drop picture fills the bank's empty bins from their neighbours, which spreads this single
+value into the square.
+
+From the middle of a stripe the current runs along the 0.288 um pin to the nearest M7 strap
+of its rail. On ``u_bank4`` VDD these lie 3.76 um and 6.24 um away (x = 92.5 and 102.5 um),
+and the currents file reads 1.31 mA and 0.82 mA in the two halves::
+
+    M6,92.5000,70.8270,M6,96.2580,70.8270,1.307e-03
+    M6,96.2580,70.8270,M6,102.5000,70.8270,8.235e-04
+
+At 0.38 ohm a square this is 6.4 mV of the 11.0 mV, and the other 4.6 mV (0.079 ohm for
+the bank's 58.1 mA) lies between the V6 arrays and the bumps, 21 um away. The drop of each
+bank and rail follows the distance from the bank's centre to the nearest strap of the rail:
+3.6 to 4.0 um where the drop is 10.6 to 12.6 mV, 1.0 to 1.4 um where it is 6.1 to 8.3 mV. Cells within 6 um of
+a bank's edge drop at most 3.4 mV (VDD) and 7.0 mV (VSS). With a terminal added every 10 um
+along each stripe, so that the current can enter along the whole pin, the banks drop 0.9 to
+1.3 mV on VDD: the top's M7 to M9 over the banks are not the limit.
+
+Two changes to ``top_pdn.tcl`` act on this. M7 straps every 5 um for each rail halve the
+longest run along a pin, and cost little, since the top routes 2.3 mm of signal wire on M7.
+The VSS bumps move by half a strap pitch onto crossings of VSS straps, so that each pad
+feeds 3 by 3 crossings as the VDD pads do, rather than 2 by 2 (936 VSS source points against
+416). Each was measured with the ``ir`` check's own script, power and resistances on the
+final database, for the 5 um pitch with its grid ripped up and made again by the grid
+commands (made again at 10 um, the grid has the release's 98,645 VDD and 98,697 VSS shapes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD worst
+     - VSS worst
+   * - release (M7 every 10 um, VSS pads on 2 by 2 crossings)
+     - 11.02 mV, 1.57% (``u_bank4``)
+     - 12.62 mV, 1.80% (``u_bank6``)
+   * - VSS pads on 3 by 3 crossings
+     - 11.02 mV, 1.57% (``u_bank4``)
+     - 11.63 mV, 1.66% (``u_bank7``)
+   * - M7 every 5 um
+     - 7.93 mV, 1.13% (a cell at 342.2, 319.4)
+     - 9.77 mV, 1.40% (``u_bank6``)
+   * - both
+     - 7.93 mV, 1.13% (a cell at 342.2, 319.4)
+     - 8.68 mV, 1.24% (``u_bank6``)
+
+With both, the banks drop 2.5 to 7.8 mV (VDD) and 2.8 to 8.7 mV (VSS). The worst VDD point
+is then a cell in the 10 um channel between ``u_bank1`` and ``u_bank2`` (``wire29520``),
+which drops 7.9 to 8.7 mV on every grid tried, and 8.3 mV on VSS. The figures leave out
+placement and routing on the new grid: no top has been rebuilt on it, so neither the
+router's use of M7 nor DRC on the added V6 and V7 arrays has been checked, and the release
+still fails ``ir``.
+
 Main after the fourth pass: to global route
 -------------------------------------------
 
