@@ -178,8 +178,10 @@ def main():
         tcl.write("\n# placement estimates, per routed length, with the pins' access vias (%.0f ohm a signal pin,\n"
                   "# %.0f ohm a clock pin) left out because the estimate adds vias of its own\n"
                   % (1000 * signal_res["pins"], 1000 * clock_res["pins"]))
-        tcl.write("set_wire_rc -signal -resistance %.5E -capacitance %.5E\n" % (signal_res["length"], signal_c["length"]))
         tcl.write("set_wire_rc -clock -resistance %.5E -capacitance %.5E\n" % (clock_res["length"], clock_c["length"]))
+        tcl.write("# The platform's signal figure stays. The fit (%.5E kohm/um, %.5E fF/um) follows the long\n"
+                  "# M4 and M6 wires, and the worst paths, which run on M2 and M3, came out optimistic with it.\n"
+                  % (signal_res["length"], signal_c["length"]))
 
     for label, quality in (("resistance", resistance_fit), ("signal capacitance", signal_fit),
                            ("clock capacitance", clock_fit), ("clock tree capacitance", tree_fit),

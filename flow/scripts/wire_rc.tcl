@@ -24,5 +24,6 @@ set_layer_rc -via V6 -resistance 8.471E-03
 
 # placement estimates, per routed length, with the pins' access vias (69 ohm a signal pin,
 # 79 ohm a clock pin) left out because the estimate adds vias of its own
-set_wire_rc -signal -resistance 2.09090E-02 -capacitance 1.70720E-01
 set_wire_rc -clock -resistance 1.99757E-02 -capacitance 1.46323E-01
+# The platform's signal figure stays. The fit (2.09090E-02 kohm/um, 1.70720E-01 fF/um) follows the long
+# M4 and M6 wires, and the worst paths, which run on M2 and M3, came out optimistic with it.
