@@ -51,7 +51,7 @@ $(TOP_WORK)/synth.hash: $(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_DIR)/keep_register
 		$(BANK_LEF) $(BANK_SLOW_LIB) top-always
 	$(call top-hash,$(TOP_DONT_USE))
 
-$(TOP_WORK)/floorplan.hash: $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl \
+$(TOP_WORK)/floorplan.hash: $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/wire_rc.tcl $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl \
 		$(TOP_PIN_ORDER) $(BANK_PIN_ORDER) $(BANK_FAST_LIB) top-always
 	$(call top-hash,)
 

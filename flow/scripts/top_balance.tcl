@@ -4,8 +4,9 @@
 # spread the top's core_clk registers over 146 ps at SS. Here every leaf driver of the top's registers
 # (a tree buffer or a clock gate) gets a chain of delay buffers ahead of its clock input, so that the
 # mean arrival of its registers at SS meets the latest leaf's. The banks are then clocked from a trunk of
-# their own, with a chain ahead of each bank's pin, so that their registers meet the top's: the bank's
-# insertion delay is the mean of the minimum and maximum clock tree paths of its slow timing view.
+# their own, with a tap buffer at each bank's pin and a chain ahead of the tap, so that their registers
+# meet the top's: the bank's insertion delay is the mean of the minimum and maximum clock tree paths of
+# its slow timing view.
 #
 # The procedures read the slow corner's arrival (arrival_max_rise) from the current parasitic estimate.
 
@@ -219,12 +220,15 @@ proc balance_target {groups {ignore 0.02}} {
 }
 
 # bank clock pins of a clock, with their arrivals, as groups of one
+# A group is keyed by the input of the bank's tap buffer, so that delay goes in ahead of the tap and
+# the tap still drives the bank's pin.
 proc balance_bank_groups {pin_name} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match mgr_bank* [[$inst getMaster] getName]]} {
       set pin [$inst getName]/$pin_name
-      dict set groups $pin [list [balance_arrival $pin]]
+      set tap [[[[$inst findITerm $pin_name] getNet] getFirstOutput] getInst]
+      dict set groups [$tap getName]/A [list [balance_arrival $pin]]
     }
   }
   return $groups
@@ -252,24 +256,30 @@ proc balance_bank_insertion {liberty pin_name} {
   return [balance_mean $values]
 }
 
-# Trunk for the banks' pins of a clock: a root buffer on the clock's port net and one buffer for each
-# half of the die on the spine's centre line; each half buffer drives its four banks.
+# trunk for the banks' pins of a clock
+# The trunk is drawn from the pins themselves: a root buffer midway between the outermost pins, one
+# buffer midway between the pins of each half, and a tap buffer beside each bank pin, so every bank
+# pin sits at the same wire length from the root. The first trunk drove the pins straight from one
+# buffer a half placed at the banks' mean, which left the farther column 38 ps late once extracted.
 proc balance_bank_trunk {clock pin_name} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set master [$db findMaster BUFx12_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set port_net [$block findNet $clock]
-  set banks {}
-  foreach inst [$block getInsts] {
-    if {[string match mgr_bank* [[$inst getMaster] getName]]} {
-      lappend banks $inst
-    }
-  }
   set south [balance_db_inst u_bank4]
   set north [balance_db_inst u_bank0]
   set spine_y [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]
-  set die [$block getDieArea]
-  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set tap_offset [ord::microns_to_dbu 4]
+
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match mgr_bank* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm $pin_name]
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $iterm]
+    }
+  }
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 
   set root [odb::dbInst_create $block $master ${clock}_bank_root]
   set root_net [odb::dbNet_create $block ${clock}_bank_trunk]
@@ -278,22 +288,29 @@ proc balance_bank_trunk {clock pin_name} {
   [$root findITerm Y] connect $root_net
   $root setLocation $centre_x $spine_y
   $root setPlacementStatus PLACED
+
   foreach side {west east} {
+    set members [lmap pin $pins {expr {(($side eq "west") == ([lindex $pin 0] < $centre_x)) ? $pin : [continue]}}]
+    set side_xs [lmap pin $members {lindex $pin 0}]
     set half [odb::dbInst_create $block $master ${clock}_bank_$side]
-    set half_net [odb::dbNet_create $block ${clock}_bank_$side]
+    set half_net [odb::dbNet_create $block ${clock}_bank_${side}_net]
     $half_net setSigType CLOCK
     [$half findITerm A] connect $root_net
     [$half findITerm Y] connect $half_net
-    set xs {}
-    foreach bank $banks {
-      set pin [$bank findITerm $pin_name]
-      set bank_x [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2}]
-      if {($side eq "west") == ($bank_x < $centre_x)} {
-        $pin connect $half_net
-        lappend xs $bank_x
-      }
-    }
-    $half setLocation [expr {int([balance_mean $xs])}] $spine_y
+    $half setLocation [expr {([tcl::mathfunc::min {*}$side_xs] + [tcl::mathfunc::max {*}$side_xs]) / 2}] $spine_y
     $half setPlacementStatus PLACED
+
+    foreach pin $members {
+      lassign $pin x y bank iterm
+      set tap [odb::dbInst_create $block $master ${clock}_tap_[$bank getName]]
+      set tap_net [odb::dbNet_create $block ${clock}_[$bank getName]]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $half_net
+      [$tap findITerm Y] connect $tap_net
+      $iterm connect $tap_net
+      set tap_y [expr {$y > $spine_y ? $y - $tap_offset : $y + $tap_offset}]
+      $tap setLocation [expr {$x - [[$tap getMaster] getWidth] / 2}] $tap_y
+      $tap setPlacementStatus PLACED
+    }
   }
 }

@@ -4,10 +4,6 @@ load_top $::env(TOP_WORK)/4_place.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Clock wires are estimated with M6's figures. On the routed top of the first pass these matched the
-# extracted arrival best: the register mean came out 16 ps late (sd 13 ps) and the bank pins 8 ps late, where
-# M5's figures read 48 and 58 ps late and the platform's clock figure 172 and 240 ps (runs/top_route.rst).
-set_wire_rc -clock -layer M6
 
 # clock gates beside their registers
 # A gate that clocks many registers sits above a subtree of its own, so it is clocked one or two tree

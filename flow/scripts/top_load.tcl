@@ -1,3 +1,5 @@
+set ::top_scripts [file dirname [file normalize [info script]]]
+
 proc load_top {database} {
   read_db $database
 
@@ -11,6 +13,7 @@ proc load_top {database} {
 
   read_sdc $::env(TOP_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::top_scripts/wire_rc.tcl
   set_dont_use $::env(TOP_DONT_USE)
 }
 
