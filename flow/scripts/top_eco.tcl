@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] top_load.tcl]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/6_route.odb
 set block [ord::get_db_block]
+rename_net_named_cells
 set reports $::env(TOP_WORK)/reports
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(TOP_WORK)/6_route.spef

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] top_load.tcl]
 load_top $::env(TOP_WORK)/6_route.odb
+rename_net_named_cells
 
 # Extraction runs in a session of its own and the database is not written back, since extraction drops
 # the router's patches from the wires that it reads.

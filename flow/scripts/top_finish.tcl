@@ -16,14 +16,7 @@ check_placement -verbose
 global_connect
 
 # names
-# The bank trunk's buffers share their nets' names, which a Verilog netlist cannot hold, so they are
-# renamed.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-  }
-}
+rename_net_named_cells
 
 # final database, layout and netlist
 # The DEF and the database are written ahead of extraction, which drops the router's patches.

@@ -25,3 +25,16 @@ proc report_top {stage} {
   report_tns -digits 1 >> $file
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded -digits 1 >> $file
 }
+
+# The bank trunk's buffers of the first passes share their nets' names. A Verilog netlist cannot hold
+# that, and a SPEF written so gives those nets' nodes to the buffers' pins, so the nets read back
+# without parasitics and the banks' clock pins 70 to 130 ps early.
+proc rename_net_named_cells {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      $inst rename ${name}_buffer
+    }
+  }
+}
