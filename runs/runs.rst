@@ -318,3 +318,4 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.
+The top's n-well taps, counted in the stream and in the floorplan, are in ``top_wells.rst``.
