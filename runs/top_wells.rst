@@ -97,3 +97,43 @@ the kit and the bank's stream hold twice over (157 masters, ``TAPCELL_ASAP7_75t_
 them, with every shape doubled), although sign-off's ``gds/cells`` item passes. The south
 banks' wells sit half a row pair off the top's row grid (a bank's first row, N, falls on the
 top's row 17, FS), which matters only if a top row is ever made to abut a bank.
+
+Tap master
+----------
+
+The banks are tapped with ``TAPCELL_ASAP7_75t_L`` and the top with ``TAPCELL_ASAP7_75t_R``,
+which have the same 0.108 by 0.27 um footprint. To see whether the wells item depends on the
+master, a copy of the release database had every one of its 18,080 ``TAPCELL_ASAP7_75t_R``
+instances (taps and endcaps) swapped to ``TAPCELL_ASAP7_75t_L``. The DEF and netlist were
+then written as in ``top_finish.tcl`` and the stream as in the ``6_final.gds`` rule of
+``top.mk``, with the bank of the release (the GDS that the bank's own sign-off report names).
+The new DEF differs from the release only in the tap master, the netlist is the same, and the
+stream differs only in the top cell's tap instances. The bank cell is identical in both
+streams. LVS was run on each top alone (``--only lvs``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LVS item
+     - release, ``TAPCELL_ASAP7_75t_R``
+     - variant, ``TAPCELL_ASAP7_75t_L``
+   * - wells
+     - 3,936 n-wells reach no tap
+     - 0 n-wells reach no tap
+   * - opens
+     - 0 of 64,043 nets open
+     - 0 of 64,043 nets open
+   * - shorts, ports, devices
+     - 0 (926 ports labelled)
+     - 0 (926 ports labelled)
+   * - gds/wires, gds/cells
+     - 0 missing, 0 differ
+     - 0 missing, 0 differ
+
+With the bank's master at the top, sign-off finds every n-well tapped, the banks' included,
+and no other item changes. The wells that it named were therefore judged untapped because of
+the master that the top uses, not because of where any tap stands, and the top can pass the
+wells item with ``TAPCELL_ASAP7_75t_L``. The variant was not rebuilt from the floorplan.
+Note that the L tap carries the low-threshold implant that the R tap lacks, and that
+``top_finish.tcl`` leaves the taps out of the netlist by the name of the R master, so both
+scripts must change together.
