@@ -133,7 +133,11 @@ streams. LVS was run on each top alone (``--only lvs``).
 With the bank's master at the top, sign-off finds every n-well tapped, the banks' included,
 and no other item changes. The wells that it named were therefore judged untapped because of
 the master that the top uses, not because of where any tap stands, and the top can pass the
-wells item with ``TAPCELL_ASAP7_75t_L``. The variant was not rebuilt from the floorplan.
-Note that the L tap carries the low-threshold implant that the R tap lacks, and that
-``top_finish.tcl`` leaves the taps out of the netlist by the name of the R master, so both
-scripts must change together.
+wells item with ``TAPCELL_ASAP7_75t_L``. The variant's run still fails on ``pending/*``,
+since nothing is left under the ``mgr_top:lvs`` row.
+
+Only LVS was judged on the variant. Its DRC was stopped after 32 of 580 windows, because at
+two threads the whole check would take over four hours, and the top was not rebuilt from the
+floorplan with the L tap. The L tap carries the low-threshold implant (layer 98) that the R
+tap lacks, so DRC must be run on such a build. ``top_finish.tcl`` leaves the taps out of the
+netlist by the R master's name, so it must change with ``top_floorplan.tcl``.
