@@ -22,7 +22,7 @@ rename_net_named_cells
 # The DEF and the database are written ahead of extraction, which drops the router's patches.
 save_top 6_final
 write_def $::env(TOP_WORK)/6_final.def
-write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_R] $::env(TOP_WORK)/6_final.v
+write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $::env(TOP_WORK)/6_final.v
 write_sdc -no_timestamp $::env(TOP_WORK)/6_final.sdc
 
 # pictures

@@ -106,7 +106,9 @@ foreach entry $banks {
 }
 
 # rows, taps and channels
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The top takes the banks' tap cell. With the R tap at the top, sign-off's LVS counted 3,936 of the
+# banks' wells as reaching no tap although each holds the bank's own L taps (runs/top_wells.rst).
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
 # Channels between banks of a row are kept for routing and the grid. The
