@@ -82,7 +82,11 @@ pin edge faces the spine.
    * - north
      - M5
      - x 314.9 to 336.9
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``scan_mode``, ``scan_in[8]``, ``scan_in[9]``, ``scan_out``
+   * - north
+     - M5
+     - over bank column k (k = 0 to 3)
+     - ``scan_in[k]``, ``scan_in[k+4]``
 
 The south edge has no pins. The top routes signals on M1 to M7 and its supply on M8 and M9.
 The bank routes on M1 to M6, has all its pins on M5 along one edge, and ends its grid on M6.

@@ -35,16 +35,19 @@ at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the scan chains shift.
 ``core_clk`` enters at the middle of the north edge and is carried to the centre of the
 spine, which is the root of the top's register tree (BUFx12 root and branches, clustered
 leaves). The eight bank clock pins are taken off that tree and hang on a trunk of their own
-along the spine's centre line: a root buffer on the clock port's net and one buffer for each
-half of the die, each driving its four banks. Once the trunk is in, the top's register tree
+along the spine's centre line: a root buffer on the clock port's net midway between the
+outermost bank pins, a buffer midway between the pins of each half, and a BUFx12 tap 4 um
+from each bank pin, so every bank pin sits at the same wire length from the root. Once the
+trunk is in, the top's register tree
 is balanced by hand: each clock gate, then each leaf driver, gets a chain of BUFx2 delay
 cells that brings its registers' mean arrival at SS to a common target (the latest group
 mean, leaving out the latest 2% of groups), and each bank's pin gets a chain that brings it
 to that target less the bank's own insertion delay (the mean of the minimum and maximum clock
-tree paths of its slow timing view), so the banks' registers meet the top's. ``ring_clk``
-has its own tree and trunk, built the same way (``flow/scripts/top_balance.tcl``). Clock
-wires are estimated with M6's resistance and capacitance, which read the routed top's
-register arrivals within 16 ps of extraction (``runs/top_clock.rst``).
+tree paths of its slow timing view, which is timed on the bank's extracted wires), so the
+banks' registers meet the top's. The chains of a bank pin go ahead of its tap. ``ring_clk``
+has its own tree and trunk, built the same way (``flow/scripts/top_balance.tcl``). The
+estimates use layer and via figures fitted to the routed top's extraction
+(``flow/scripts/wire_rc.tcl``, ``runs/wire_rc.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -166,7 +166,8 @@ The change to the descriptor buffers' head gate (``edae5fa``, the pop taken off 
 enable and put on the head registers' load) was run through ``--only
 lock,design,bench,coverage,mutants`` of ``mgr_top`` before it was committed: every bench
 entry passed, coverage held, and the mutants check passed in the default draw. The second
-draw was not run on it.
+draw (``--seed 2``) on the same RTL caught 29 of 30 (96.7%) and 20 of 20 control mutants,
+with mutant 16 left, the clock gate enable stuck at 1 listed below.
 
 Mutant 21 leaves the first stage of the ring reset synchronizer
 (``u_reset_distribution.u_ring_sync.first_stage``) without a reset, so ``ring_in_ready``
