@@ -353,6 +353,112 @@ merge's feedback into the next cycle's credit flags: from
 target rose to 665.4 ps, since the latest group beside the banks' trunk now sets it. This
 build was not routed.
 
+Main on the passing bank: routed and signed off
+-----------------------------------------------
+
+The build of main to global route (stage scripts of ``8f1d6a9``) was routed, repaired and
+finished on the bank of ``f5ced3e``, whose views differed from the ones it was placed on in
+their area line alone, so the folder was continued with make's ``-o`` on the earlier stages.
+The post-route repair reads the routed top's SPEF, in which the bank trunk's half buffers
+shared their nets' names, so those nets read back without parasitics and the bank pins 70 to
+130 ps early. The repair was stopped, the cells are now renamed before extraction
+(``58b5845``), and it ran again. These views are still the ones timed without wires
+(``runs/top_clock.rst``), so this top is balanced to the short bank insertion.
+
+Detailed routing on 10 threads took 81 minutes (18,612, 2,368, 1,069 and then 0 markers),
+the repair found 97 slew pins and 270 hold endpoints and added 44 and 300 buffers, and its
+routing of every net again ended with no marker in 73 minutes, against 1,338 hold buffers in
+the fourth pass. Sign-off was run in two parts, DRC apart, with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (``82fa8ae``)
+     - main (``58b5845``)
+   * - setup at SS
+     - -100.7 ps, 284 endpoints
+     - -98.2 ps, 485 endpoints, TNS -9.0 ns (``u_merge.desc1_port[1]`` to buffer 3's ``next_go``)
+   * - hold, every mode and corner
+     - -36.9 ps at FF
+     - passes
+   * - port skew, ``core_clk``
+     - 100.7 ps at SS
+     - passes at SS, 49.4 ps at FF against 47.05 ps (43 of 1,956 registers)
+   * - clock slew at TT
+     - 196 ps on 72 pins
+     - 200.3 ps on 73 pins (``u_ring_port`` registers)
+   * - slew pins at SS
+     - 34, worst 542.8 ps
+     - 27, worst 416.1 ps (``_50235_/Y``)
+   * - static drop, VDD / VSS
+     - 1.57% / 1.80%
+     - 1.57% / 1.80% (grid unchanged)
+   * - LVS wells
+     - 3,936
+     - 3,944
+   * - levels
+     - open (bank of ``a0c7ca3``)
+     - passes (bank of ``f5ced3e``)
+   * - flat timing, func SS setup / hold
+     - -323.3 / -111.0 ps
+     - -186.6 ps (buffer 6's ``next_go``) / -53.6 ps (``ring_out_valid``)
+   * - flat timing, func FF hold
+     - -99.4 ps
+     - -55.5 ps
+   * - clock levels, ``core_clk`` / ``ring_clk``
+     - 278.8 / 261.1 ps
+     - 242.5 / 185.2 ps
+
+Scan shift, the reset simulation, the floorplan check and the SLVT share (7.1%, 4,495 of
+63,132 cells) passed on the final netlists. The size, equivalence and gate-level checks were
+first refused, since the run was started without make's copy of the synthesized netlist, and
+passed when run again on their own. DRC passed on its 580 windows in a run of its own.
+
+Fixes to global route
+---------------------
+
+Branch ``views-fix`` (``aa4358b``) holds the bank views timed on extracted wires, the trunk
+with a tap at each bank, the fitted wire figures (``runs/wire_rc.rst``), the scan inputs above
+their columns, the L taps (``runs/top_wells.rst``) and the M7 straps every 5 um for each rail.
+Built from synthesis to global route on 5 threads, on the bank of ``f5ced3e`` with its
+corrected views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - main (``8f1d6a9``)
+     - ``aa4358b``
+   * - bank pins on the trunk, ``core_clk`` / ``ring_clk``
+     - 320.4 to 375.6 / 319.2 to 521.3 ps
+     - 390.9 to 392.7 / 426.1 to 428.0 ps
+   * - targets, ``core_clk`` / ``ring_clk``
+     - 665.4 / 650.3 ps
+     - 647.6 / 667.6 ps
+   * - setup after the tree, WNS / TNS
+     - -37.2 / -1,295 ps
+     - -18.9 / -468 ps
+   * - setup after global route, WNS / TNS
+     - -71.5 / -15,670 ps
+     - -23.2 / -1,154 ps
+   * - hold after global route
+     - +8.4 ps
+     - +10.0 ps
+   * - hold buffers, tree and global route
+     - 5,668 and 2,445
+     - 4,263 and 445
+   * - global route
+     - 0 overflow, 13.74%
+     - 0 overflow, 13.83%
+
+The worst paths after global route are the descriptor buffers' head loads and the request
+stations (-23.0 to -22.3 ps). This build was not routed. Two intermediate builds were stopped:
+the corrected views alone with the old trunk (setup -58.6 ps after the tree, and -93.0 ps with
+2,787 hold endpoints in the global-route stage on the platform's wire figures), and the
+trunk with taps before the wire figures and pins (-61.5 ps after the tree, worst
+``scan_in[4]`` into ``u_bank4``).
+
 Third pass: to GDS and sign-off
 -------------------------------
 

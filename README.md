@@ -42,15 +42,19 @@ back by `make handoff-readback` (runs/handoff.rst):
 | constraints | `mgr_bank_func.sdc`, `mgr_bank_shift.sdc` | `mgr_top_func.sdc`, `mgr_top_shift.sdc` |
 | manifest | `manifest.json`, `manifest.txt` (size, sha256, commit and run of every view) | |
 
-Main has moved on since the release. The bank's route stage repairs slew and setup with
-margins that cover the extraction, and the bank built so (commit f5ced3e) is signed off:
-its sign-off run reads `SIGNOFF PASS` with 28 checks passed, setup +33.9 ps at SS and hold
-+3.2 ps at FF (runs/bank_route.rst, runs/signoff.csv). On main, too, the
-descriptor buffers' head gates no longer carry the pop, and the top's scan shares join at
-the bank pins and end beside the scan ports. A top built on main to global route reached setup
--37.2 ps after its clock tree stage and -71.5 ps after global route, against -117.8 and
--92.8 ps in the fourth pass, with the merge's credit feedback now the worst path
-(runs/top_route.rst). None of these is in the release.
+Main has moved on since the release. The bank built with route margins (commit f5ced3e) is
+signed off: `SIGNOFF PASS`, 28 checks, setup +33.9 ps at SS and hold +3.2 ps at FF
+(runs/bank_route.rst, runs/signoff.csv). A top routed on that bank (58b5845) passes DRC on
+580 windows, routing, equivalence, the RTL check, gate-level simulation, levels and hold in
+every mode, and reads setup -98.2 ps at SS, port skew 49.4 ps at FF against 47 ps, 27 slew
+pins, 3,944 untapped bank wells and the release's drop (runs/top_route.rst). Flat timing
+improved to -186.6 ps setup and -55.5 ps hold. That top was balanced on bank views timed
+without their wires (insertion 188 ps against 248.5 ps), which is now corrected along with
+the bank trunk, the wire figures of the estimates, the scan input pins, the top's tap cell
+and the M7 straps (runs/top_clock.rst, runs/wire_rc.rst, runs/top_wells.rst). Built so to
+global route, the top reached setup -23.2 ps with 4,708 hold buffers, against -71.5 ps and
+8,113; it is not yet routed. None of this is in the release, whose hand-off bank views carry
+the short insertion.
 
 ## Targets and results
 
