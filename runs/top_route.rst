@@ -5,6 +5,89 @@ Four passes of the top past placement. The first three are on the RTL of commit 
 the fourth on ``86561c6``, which wires the banks' scan chains in the top's RTL. Setup is at SS
 and hold at FF in functional mode, from OpenROAD's estimates unless said otherwise.
 
+Fixes routed: sign-off in parts
+-------------------------------
+
+The build of ``aa4358b`` at global route (section below) was routed and repaired on 10
+threads in the same folder (``make -o 6_grt.odb``), with the post-route repair of
+``ec79905``. Sign-off was run with ``--only`` and every check but DRC.
+
+Detailed routing took 71 minutes to no marker (13,056, 1,861, 951, 20, 1, 1 and 0 markers
+after the passes), and found no antenna violation. On the extracted wires the repair found
+105 slew pins and 372 hold endpoints (worst -28.5 ps at FF) and added 56 and 532 buffers
+(588 cells new or resized).
+
+The repair stage of ``ec79905`` routed again only the nets of those cells and of every cell
+within 1 um across and one row above or below them, 4,622 nets (4,034 wires removed). The
+router's first two passes took 28 and 29 minutes (7,725 and 866 markers), as long as a whole
+reroute, and its third stopped on a pin that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_request_lane0.gen_slot\[1\].entry\[94\]$_DFF_P_/SI does not have access point
+
+The stage then removed every signal wire (57,008) and routed again in the same session. That
+reroute stalled at 942 markers from its fifth pass to its 64th (743 metal spacing, most on M1
+and M2 between clock nets and the supply rails, 97 rechecks, 31 shorts), 81 minutes in all,
+so the final database of this build is not clean and its DRC was not run. The stage is back
+to the reroute of every net from the start (``34ecf1f``), which routed main's top to no marker
+in 66 minutes; a second run of that stage on this build's routed database was started in its
+own folder and had not finished when this record was written.
+
+The sign-off run in parts on the final database (942 router markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - main (``58b5845``)
+     - fixes (``aa4358b`` flow, ``ec79905`` repair)
+   * - setup at SS
+     - -98.2 ps, 485 endpoints, TNS -9.0 ns
+     - -81.1 ps, 519 endpoints, TNS -10.2 ns (buffer 3's ``loaded`` to buffer 1's ``head_descriptor[86]``)
+   * - hold at FF, both modes
+     - passes
+     - -5.5 ps, 27 endpoints (``link_state[44]`` to ``u_link_state.link_pin[44]``); output hold -3.0 ps at ``ring_out_valid``
+   * - slew pins at SS
+     - 27, worst 416.1 ps
+     - 31, worst 403.6 ps (``wire25862/A``, a buffer the slew repair put on ``core_clk``'s input wire)
+   * - LVS wells
+     - 3,944
+     - 0 (the check passes; the pending row goes)
+   * - static drop, VDD / VSS
+     - 1.57% / 1.80%
+     - 1.11% / 1.24% (M7 straps every 5 um a rail; the check passes, the pending row goes)
+   * - port skew, ``core_clk``
+     - 49.4 ps at FF
+     - 64.3 ps at SS, 62.6 at TT, 60.8 at FF (104 to 129 of 1,956 registers; ``u_link_state.link_pin[0]`` 64 ps after the mean)
+   * - clock slew at TT
+     - 200.3 ps on 73 pins
+     - 160.3 ps on 72 pins (``u_ring_port`` registers)
+   * - routing, equivalence, RTL, gate-level simulation, bench, mutants, levels, power
+     - pass
+     - pass (mutants 2 of 2 items; sign-off run 43 min on 4 cores, 17.2 GB peak)
+   * - DRC
+     - passes on 580 windows
+     - not run (942 router markers)
+   * - flat timing, func SS setup / hold
+     - -186.6 / -53.6 ps
+     - -81.7 ps (the same path as at the top) / +4.3 ps
+   * - flat timing, func FF hold
+     - -55.5 ps
+     - -4.9 ps (``ring_out_valid``)
+
+Flat timing's shift mode, the clock-level check, scan shift and the reset simulation were
+started on this build's final netlists and had not finished when this record was written.
+The flat figures come from ``scripts/flat_timing.py`` (``build/checks/flat_timing``).
+
+The worst setup path is a clock skew: buffer 1's head registers, behind their clock gate,
+take ``core_clk`` at 555.7 ps, while buffer 3's ``loaded`` register, on the register tree,
+takes it at 655.4 ps, so the capture is 100 ps early against a path of 896 ps. The register
+tree's branch spends 57.7 ps from ``clkbuf_1_1_0_core_clk_regs`` through its 18.3 fF net and the
+next buffer. The worst path at global route was -23.2 ps; which part of the 58 ps came from
+the clock and which from the data wires was not separated.
+The balance is still taken from the
+clock stage's estimate, and a balance stage on the routed database that reads extracted
+arrivals is the next fix.
+
 Fourth pass: the make signoff run
 ---------------------------------
 
