@@ -73,10 +73,16 @@ The sign-off run in parts on the final database (942 router markers):
    * - flat timing, func FF hold
      - -55.5 ps
      - -4.9 ps (``ring_out_valid``)
+   * - clock levels, ``core_clk`` / ``ring_clk``
+     - 242.5 / 185.2 ps
+     - 85.0 ps / passes
 
-Flat timing's shift mode, the clock-level check, scan shift and the reset simulation were
-started on this build's final netlists and had not finished when this record was written.
-The flat figures come from ``scripts/flat_timing.py`` (``build/checks/flat_timing``).
+In shift mode flat timing reads the same hold miss at FF (-4.9 ps) and no setup miss. The
+clock-level check puts a ``core_clk`` port-register pair 85.0 ps from the mean skew at SS
+(limit 50 ps; main read 242.5 ps), and ``ring_clk`` within the limit (main 185.2 ps). Scan
+shift and the reset simulation pass at both levels, the floorplan check passes, and the SLVT
+share is 7.5% (4,523 of 59,957 cells).
+The flat and clock-level figures come from ``scripts/flat_timing.py`` (``make checks``).
 
 The worst setup path is a clock skew: buffer 1's head registers, behind their clock gate,
 take ``core_clk`` at 555.7 ps, while buffer 3's ``loaded`` register, on the register tree,

@@ -59,7 +59,8 @@ the short insertion.
 That build was then routed and signed off in parts, DRC apart (runs/top_route.rst, "Fixes
 routed"): setup -81.1 ps at SS, hold -5.5 ps at FF, static drop 1.11% / 1.24% and LVS wells
 0 (both now pass), port skew 64.3 ps, and flat timing in functional mode -81.7 ps setup and
--4.9 ps hold (main's top: -186.6 and -55.5 ps). Its post-route repair, which tried to route
+-4.9 ps hold (main's top: -186.6 and -55.5 ps); the clock-level check reads 85.0 ps on
+core_clk (was 242.5) and passes on ring_clk; scan shift and reset simulation pass. Its post-route repair, which tried to route
 again only the touched nets, stopped on a pin without access point and its fallback left 942
 router markers, so that database is not clean; the repair on main routes every net again, as
 it did for the top that passed DRC.
