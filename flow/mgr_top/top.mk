@@ -80,10 +80,10 @@ TOP_ROUTE_THREADS ?= 10
 $(TOP_WORK)/droute.hash: $(TOP_SCRIPTS)/top_droute.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
-$(TOP_WORK)/eco.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco.tcl top-always
+$(TOP_WORK)/eco.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_balance.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
-$(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
+$(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
 # stages

@@ -13,6 +13,8 @@
 set ::balance_cell BUFx2_ASAP7_75t_R
 set ::balance_split_cell BUFx4_ASAP7_75t_R
 set ::balance_count 0
+# Cells and nets are named with this prefix and a count; the post-route stage sets its own.
+set ::balance_prefix balance
 
 proc balance_db_inst {name} {
   return [[ord::get_db_block] findInst $name]
@@ -125,8 +127,8 @@ proc balance_insert {pin count} {
   for {set i 0} {$i < $count} {incr i} {
     incr ::balance_count
     set net [$load getNet]
-    set buffer [odb::dbInst_create $block $master balance_$::balance_count]
-    set new_net [odb::dbNet_create $block balance_net_$::balance_count]
+    set buffer [odb::dbInst_create $block $master ${::balance_prefix}_$::balance_count]
+    set new_net [odb::dbNet_create $block ${::balance_prefix}_net_$::balance_count]
     $new_net setSigType CLOCK
     $load disconnect
     [$buffer findITerm A] connect $net
@@ -148,8 +150,8 @@ proc balance_split {driver_name} {
   }
   set net [$output getNet]
   incr ::balance_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_split_cell] balance_$::balance_count]
-  set new_net [odb::dbNet_create $block balance_net_$::balance_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_split_cell] ${::balance_prefix}_$::balance_count]
+  set new_net [odb::dbNet_create $block ${::balance_prefix}_net_$::balance_count]
   $new_net setSigType CLOCK
   set xs {}
   set ys {}
@@ -264,7 +266,13 @@ proc balance_bank_insertion {liberty pin_name} {
 proc balance_bank_trunk {clock pin_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set port_net [$block findNet $clock]
+  # The trunk hangs on the clock input buffer's output where the clock stage put one.
+  set input [$block findInst input_$clock]
+  if {$input ne "NULL"} {
+    set port_net [[$input findITerm Y] getNet]
+  } else {
+    set port_net [$block findNet $clock]
+  }
   set south [balance_db_inst u_bank4]
   set north [balance_db_inst u_bank0]
   set spine_y [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]
@@ -313,4 +321,71 @@ proc balance_bank_trunk {clock pin_name} {
       $tap setPlacementStatus PLACED
     }
   }
+}
+
+# post-route balance
+# The clock stage balances on the placement estimate, which put buffer 1's gated head registers 100 ps
+# before buffer 3's register tree once the routed wires were extracted (runs/top_route.rst). On the
+# routed database, with the extracted SPEF read, each leaf group (and each bank's tap) whose mean arrival
+# at SS lies more than tolerance ps before the target gets a chain of delay buffers ahead of its clock
+# input. The count is set in one step from the delay of the clock stage's chain buffers on the extracted
+# wires: a net that the edit touches loses its extracted parasitics, so the arrivals are read only once.
+
+# Mean SS delay of a chain buffer that drives another chain buffer, on extracted wires.
+proc balance_chain_delay {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match balance_* [$inst getName]] || [[$inst getMaster] getName] ne $::balance_cell} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match balance_* [[$load getInst] getName]] || [[[$load getInst] getMaster] getName] ne $::balance_cell} continue
+    set name [$inst getName]
+    lappend delays [expr {[balance_arrival $name/Y] - [balance_arrival $name/A]}]
+  }
+  if {[llength $delays] < 10} {
+    error "balance: only [llength $delays] chain buffers to measure the chain delay on"
+  }
+  set delay [balance_mean $delays]
+  puts [format "balance: %d chain buffers measured, %.1f ps each at SS (%.1f to %.1f ps)" [llength $delays] \
+    $delay [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  return $delay
+}
+
+# Balances one clock on the extracted arrivals and returns the number of buffers inserted. The target is
+# the latest leaf group's mean (the latest 2% of groups aside) or the latest bank's registers, whichever
+# is later, so that nothing is asked to come earlier.
+proc balance_extracted {clock bank_view delay {tolerance 8}} {
+  set groups [balance_groups $clock]
+  set bank_groups [balance_bank_groups $clock]
+  set insertion [balance_bank_insertion $bank_view $clock]
+  balance_report "$clock on extracted wires" $groups
+  balance_report "$clock bank pins on extracted wires" $bank_groups
+  set latest_bank [tcl::mathfunc::max {*}[concat {*}[dict values $bank_groups]]]
+  set target [expr {max([balance_target $groups], $latest_bank + $insertion)}]
+  puts [format "balance: %s registers aimed at %.1f ps, bank pins at %.1f ps (%.1f ps of insertion in the bank)" \
+    $clock $target [expr {$target - $insertion}] $insertion]
+  set inserted 0
+  set predicted {}
+  foreach {level level_groups level_target} [list registers $groups $target banks $bank_groups [expr {$target - $insertion}]] {
+    dict for {pin arrivals} $level_groups {
+      set mean [balance_mean $arrivals]
+      set count 0
+      if {$level_target - $mean > $tolerance} {
+        set count [expr {int(round(($level_target - $mean) / $delay))}]
+      }
+      if {$count > 0} {
+        balance_insert $pin $count
+        incr inserted $count
+      }
+      if {$level eq "registers"} {
+        lappend predicted [expr {$mean + $count * $delay}]
+      }
+    }
+  }
+  puts [format "balance: %s, %d buffers; predicted group means %.1f to %.1f ps" $clock $inserted \
+    [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted]]
+  return $inserted
 }

@@ -52,6 +52,31 @@ foreach gate [$block getInsts] {
     [llength $sinks] $enable_slack $count]
 }
 puts "clock gates: $gate_clones clones"
+
+# clock input buffers
+# A clock port is driven by the SDC's driving cell (BUFx4), and the wire from the north edge's pin to the
+# tree's root and the banks' trunk is long: sign-off read 403.6 ps of slew at SS on the first buffer that
+# the tree's wire repair put on core_clk's input wire (runs/top_route.rst). A BUFx12 beside each clock pin
+# takes the port's load; the tree and the banks' trunk are built below it.
+foreach clock {core_clk ring_clk} {
+  set port_net [$block findNet $clock]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set input [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] input_$clock]
+  set input_net [odb::dbNet_create $block ${clock}_input]
+  $input_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  [$input findITerm A] connect $port_net
+  [$input findITerm Y] connect $input_net
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$input getMaster] getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$input getMaster] getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $input setLocation $x $y
+  $input setPlacementStatus PLACED
+  puts [format "clock input: %s buffered at %.1f %.1f um" $clock [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 detailed_placement -max_displacement {2000 400}
 
 # tree for the top's registers
@@ -114,7 +139,7 @@ estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 
 foreach clock {core_clk ring_clk} {
-  foreach iterm [[$block findNet $clock] getITerms] {
+  foreach iterm [concat [[$block findNet $clock] getITerms] [[$block findNet ${clock}_input] getITerms]] {
     lassign [[$iterm getInst] getLocation] x y
     puts [format "clock tree: %s drives %s at %.1f %.1f um" $clock [[$iterm getInst] getName] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] top_balance.tcl]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/6_route.odb
 set block [ord::get_db_block]
@@ -24,8 +25,21 @@ foreach inst [$block getInsts] {
 }
 report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_before.rpt
 report_worst_slack -min -digits 1 >> $reports/6_eco_before.rpt
+report_worst_slack -max -digits 1 >> $reports/6_eco_before.rpt
+
+# clock balance on extracted arrivals (flow/scripts/top_balance.tcl)
+set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
+set chain_delay [balance_chain_delay]
+set ::balance_prefix balance_route
+foreach clock {core_clk ring_clk} {
+  balance_extracted $clock $bank_slow_view $chain_delay
+}
+puts "balance: $::balance_count delay buffers after the route"
+
+# The hold margin covers the change that the reroute below makes to the extracted figures: with 5 ps,
+# 27 link_state inputs missed by up to 5.5 ps at sign-off.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 
 # Only new and resized cells may move: the rest are locked while they are legalized, so that the router
 # has only their nets to redo.

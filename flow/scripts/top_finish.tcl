@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] top_balance.tcl]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/6_eco.odb
 set block [ord::get_db_block]
@@ -44,6 +45,18 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports scan_en]
 report_top 6_final
 set report $::env(TOP_WORK)/reports/6_final.rpt
+set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
+foreach clock {core_clk ring_clk} {
+  set out [open $report a]
+  puts $out [format "%s register arrival at SS on extracted wires: mean %.1f ps" $clock \
+    [balance_report $clock [balance_groups $clock]]]
+  set insertion [balance_bank_insertion $bank_slow_view $clock]
+  dict for {pin arrivals} [balance_bank_groups $clock] {
+    puts $out [format "%s bank tap %s: pin %.1f ps, registers %.1f ps" $clock $pin [lindex $arrivals 0] \
+      [expr {[lindex $arrivals 0] + $insertion}]]
+  }
+  close $out
+}
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_clock_skew -setup -digits 1 >> $report
