@@ -389,3 +389,77 @@ proc balance_extracted {clock bank_view delay {tolerance 8}} {
     [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted]]
   return $inserted
 }
+
+# clock slew at the registers
+# The tree builder's leaf nets reach registers that lie far apart with a slow edge: sign-off read 160.3 ps
+# at TT on 72 of u_ring_port's registers (limit 60 ps), on leaves that span the ring pins and banks 0 and
+# 4, and the clock stage's estimate reads up to 210 ps at SS there. Each register leaf net whose slowest
+# clock pin exceeds limit ps at SS has its registers cut into groups no wider than span um (half the
+# perimeter of their box), each behind a buffer of its own at the group's centre. It runs ahead of the
+# balance, which then sees the new buffers as leaf drivers.
+set ::balance_leaf_cell BUFx12_ASAP7_75t_L
+
+proc balance_bisect {members span} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= 1 || [ord::dbu_to_microns [expr {$width + $height}]] <= $span} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [balance_bisect [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [balance_bisect [lrange $sorted $half end] $span]]
+}
+
+proc balance_slow_leaves {limit span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_leaf_cell]
+  set leaves {}
+  foreach cell [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [[$inst getMaster] getName]
+    if {[string match mgr_bank* $name] || [string match ICG* $name]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max_rise]
+    dict lappend leaves [[$iterm getNet] getName] [list $slew $iterm]
+  }
+  set split 0
+  set buffers 0
+  dict for {net_name entries} $leaves {
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+    if {$worst <= $limit} continue
+    set net [$block findNet $net_name]
+    set members {}
+    foreach entry $entries {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list $x $y $iterm]
+    }
+    set groups [balance_bisect $members $span]
+    foreach group $groups {
+      incr ::balance_count
+      set buffer [odb::dbInst_create $block $master ${::balance_prefix}_leaf_$::balance_count]
+      set new_net [odb::dbNet_create $block ${::balance_prefix}_leaf_net_$::balance_count]
+      $new_net setSigType CLOCK
+      foreach member $group {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      set xs [lmap member $group {lindex $member 0}]
+      set ys [lmap member $group {lindex $member 1}]
+      $buffer setLocation [expr {int([balance_mean $xs])}] [expr {int([balance_mean $ys])}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    incr split
+    puts [format "clock slew: %s, %d registers up to %.1f ps at SS, cut in %d groups" $net_name \
+      [llength $entries] $worst [llength $groups]]
+  }
+  puts "clock slew: $split leaf nets cut, $buffers buffers"
+}

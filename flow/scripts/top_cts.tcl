@@ -94,6 +94,9 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets
 estimate_parasitics -placement
+balance_slow_leaves 40 40
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
 
 # balance
 # The SDC is read again once the tree is built, so that the port delays count from the registers' mean
