@@ -32,22 +32,28 @@ Clocks and modes
 There are two modes. In ``func`` both scan inputs are 0. In ``shift`` both clock ports run
 at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the scan chains shift.
 
-``core_clk`` enters at the middle of the north edge and is carried to the centre of the
-spine, which is the root of the top's register tree (BUFx12 root and branches, clustered
-leaves). The eight bank clock pins are taken off that tree and hang on a trunk of their own
-along the spine's centre line: a root buffer on the clock port's net midway between the
-outermost bank pins, a buffer midway between the pins of each half, and a BUFx12 tap 4 um
-from each bank pin, so every bank pin sits at the same wire length from the root. Once the
-trunk is in, the top's register tree
-is balanced by hand: each clock gate, then each leaf driver, gets a chain of BUFx2 delay
+``core_clk`` enters at the middle of the north edge, where a BUFx12 beside the pin takes the
+port's load, and is carried to the centre of the spine, which is the root of the top's
+register tree (BUFx12 root and branches, clustered leaves). The eight bank clock pins are
+taken off that tree and hang on a trunk of their own along the spine's centre line: a root
+buffer on the input buffer's net midway between the outermost bank pins, a buffer midway
+between the pins of each half, and a BUFx12 tap 4 um from each bank pin, so every bank pin
+sits at the same wire length from the root. A leaf net whose slowest register clock pin
+exceeds 40 ps at SS is cut into groups no wider than 40 um (half the perimeter of their box),
+each behind a BUFx12 at the group's centre; on ``ring_clk`` this is the port registers'
+leaves, which span the ring pins and banks 0 and 4. Once the trunk is in, the top's register
+tree is balanced by hand: each clock gate, then each leaf driver, gets a chain of BUFx2 delay
 cells that brings its registers' mean arrival at SS to a common target (the latest group
 mean, leaving out the latest 2% of groups), and each bank's pin gets a chain that brings it
 to that target less the bank's own insertion delay (the mean of the minimum and maximum clock
 tree paths of its slow timing view, which is timed on the bank's extracted wires), so the
 banks' registers meet the top's. The chains of a bank pin go ahead of its tap. ``ring_clk``
-has its own tree and trunk, built the same way (``flow/scripts/top_balance.tcl``). The
-estimates use layer and via figures fitted to the routed top's extraction
-(``flow/scripts/wire_rc.tcl``, ``runs/wire_rc.rst``).
+has its own input buffer, tree and trunk, built the same way (``flow/scripts/top_balance.tcl``).
+The estimates use layer and via figures fitted to the routed top's extraction
+(``flow/scripts/wire_rc.tcl``, ``runs/wire_rc.rst``). After detailed routing the balance is
+taken again on the extracted wires: each leaf group and bank tap whose mean arrival lies more
+than 8 ps before the target gets further BUFx2 cells, as many as the gap holds at the delay
+that the clock stage's chain cells show on the extracted wires (``flow/scripts/top_eco.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -58,18 +64,18 @@ estimates use layer and via figures fitted to the routed top's extraction
      - bank insertion
      - delay cells
    * - ``core_clk``
-     - group means 596 to 649 ps, mean 613 ps
-     - 431 to 436 ps
-     - 187.9 ps
-     - 870 for both clocks
+     - group means 726.2 to 778.5 ps, mean 739.3 ps (11,730 registers, 1,072 groups)
+     - 501.7 to 504.4 ps
+     - 248.5 ps
+     - 1,096 for both clocks, 28 leaf cut buffers
    * - ``ring_clk``
-     - group means 600 to 618 ps, mean 610 ps
-     - 524 to 544 ps
-     - 79.5 ps
+     - group means 578.5 to 602.9 ps, mean 586.2 ps (80 registers, 18 groups)
+     - 456.1 to 458.4 ps
+     - 141.4 ps
      - 
 
-These are the estimates of the clock tree stage of the clean run (``runs/top_clock.rst``);
-the extracted figures of the routed top are in that record.
+These are the estimates of the clock tree stage of the build of commit ``393824f``
+(``runs/top_route.rst``); the extracted figures of the routed top are in that record.
 
 A clock gate with more than 24 registers and less than 300 ps of enable slack on ideal
 clocks is cloned before the tree is built, one clone for each group of at most 24 registers

@@ -38,7 +38,11 @@ puts "balance: $::balance_count delay buffers after the route"
 
 # The hold margin covers the change that the reroute below makes to the extracted figures: with 5 ps,
 # 27 link_state inputs missed by up to 5.5 ps at sign-off.
+# Setup is repaired at every endpoint here: the stages before repair only the worst endpoint
+# (-repair_tns 0), and the global route stage left 662 endpoints failing by up to 34.9 ps on its
+# estimate. The critical-cell threshold swap stays out, as in those stages.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 12
 
 # Only new and resized cells may move: the rest are locked while they are legalized, so that the router
