@@ -40,9 +40,13 @@ puts "balance: $::balance_count delay buffers after the route"
 # 27 link_state inputs missed by up to 5.5 ps at sign-off.
 # Setup is repaired at every endpoint here: the stages before repair only the worst endpoint
 # (-repair_tns 0), and the global route stage left 662 endpoints failing by up to 34.9 ps on its
-# estimate. The critical-cell threshold swap stays out, as in those stages.
+# estimate. The critical-cell threshold swap stays out, as in those stages. Only sizing, threshold and
+# pin swaps are allowed: a net that a buffer or a clone creates has no extracted wire, and in the build
+# of 8a3cf3e a gate clone placed so (clone33812, AND5x1, 327 ps of slew on 21 fF) gave the worst setup
+# path after the reroute, -89.7 ps.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -repair_tns 100 -setup_margin 5
+repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 12
 
 # Only new and resized cells may move: the rest are locked while they are legalized, so that the router
