@@ -76,3 +76,44 @@ The top's detailed route and the sign-off run did not overlap. A bank route on 5
 beside the repair stage, which slowed both. ``make signoff`` has therefore still not run in
 one go from a clean checkout; the stage times above put such a run at about six and a half
 hours on this machine.
+
+Fifth pass: stage times from an empty folder
+--------------------------------------------
+
+The fifth pass (``top_route.rst``) was built from an empty folder on a replaced machine, in
+parts: ``make signoff-bank`` on ``56ddc82``, then the top's stages through ``make`` with 14
+threads a stage (``TOP_THREADS=14 TOP_ROUTE_THREADS=14``), its clock stage run again on
+``393824f`` and its repair on ``8a3cf3e``, then the sign-off run in two parts side by side
+and the own checks beside them. It is not a single ``make signoff``, but its times bound one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - peak memory
+   * - bank: synthesis to views, and its sign-off run (``SIGNOFF PASS``)
+     - 1 h 10 min
+     - 19.5 GB
+   * - top: synthesis, floorplan, grid, placement
+     - 15 min
+     - 
+   * - top: clock stage, global route and its repair, detailed route (55 min)
+     - 1 h 51 min
+     - 21.8 GB
+   * - top: extraction, repair on extracted wires, reroute (53 min), finishing, stream, views
+     - 1 h 15 min
+     - 25.4 GB
+   * - top: sign-off run without DRC (``-j 6``)
+     - 25 min
+     - 17.9 GB
+   * - top: own checks (floorplan, SLVT, scan, reset, flat timing, clock levels)
+     - 20 min
+     - 
+   * - top: DRC (``-j 6``, beside the two above)
+     - had not finished when this was written
+     - 
+
+Bank, top stages and sign-off without DRC add up to about 5 h 15 min on this machine, with
+DRC on top; the stages ran one after another but for the sign-off parts and the checks, so
+the top's detailed routes and the sign-off runs did not share the memory.

@@ -315,6 +315,36 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0
      - 12,435 um\ :sup:`2`, 55%
      - ``bank_route.rst``
+   * - bank
+     - rebuilt from an empty folder (``56ddc82``)
+     - GDS, views, sign-off run: SIGNOFF PASS
+     - +33.9 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 
+     - ``top_route.rst`` (fifth pass), ``make_signoff.rst``
+   * - top
+     - fixes routed (``aa4358b`` flow, ``ec79905`` repair)
+     - final database with 942 router markers, sign-off without DRC
+     - -81.1 (sign-off)
+     - -10,200 (sign-off)
+     - -5.5 (sign-off)
+     - 0
+     - 942 markers
+     - 
+     - ``top_route.rst``
+   * - top
+     - fifth pass (``393824f`` clock stage, ``8a3cf3e`` repair)
+     - final database, sign-off without DRC, own checks
+     - -89.3 (sign-off)
+     - -7,124 (sign-off)
+     - -5.0 (sign-off); -1.7 flat (SS)
+     - 0
+     - 0 markers; DRC run unfinished
+     - 197,238 um\ :sup:`2` with banks, 69%
+     - ``top_route.rst``, ``make_signoff.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

@@ -11,9 +11,9 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of release 1.0: the eight banks as outlines around the spine's cells and
-wiring, and the pins on the west, east and north edges, with the supply nets and the M8 and
-M9 straps hidden.
+The routed top of the fifth pass (8a3cf3e, `make top-layout-picture`'s script): the eight
+banks as outlines around the spine's cells and wiring, and the pins on the west, east and
+north edges, with the supply nets and the M8 and M9 straps hidden.
 
 ## Release 1.0
 
@@ -65,6 +65,15 @@ again only the touched nets, stopped on a pin without access point and its fallb
 router markers, so that database is not clean; the repair on main routes every net again, as
 it did for the top that passed DRC.
 
+The fifth pass rebuilt both levels from an empty folder (runs/top_route.rst, "Fifth pass";
+runs/make_signoff.rst). The bank signed off again (`SIGNOFF PASS`, the figures of f5ced3e).
+The top got a BUFx12 beside each clock pin, its slow register leaves cut into groups of at
+most 40 um, and a balance on the extracted arrivals after detailed routing. Clock slew (37.5
+ps against 60) and the clock-level check (39.1 ps against 50) now pass, port skew reads 51.1
+ps against 47, hold -5.0 ps and flat hold -1.7 ps. Setup reads -89.3 ps and 44 pins miss the
+slew limit: the post-route repair's gate clones and buffers sit on nets that it read without
+wires. Its DRC run had not finished when this was written.
+
 ## Targets and results
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
@@ -83,21 +92,21 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | bank setup and hold, routed | not negative in every mode and corner | release: setup +6.7 ps at SS, hold +3.3 ps at FF, both modes; main: +33.9 ps and +3.2 ps | release: bank sign-off run of `make signoff`, c8cb514; main: bank sign-off run, f5ced3e, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | release: one pin at 322.8 ps, a 104 um scan hop; main: none | as above; open in the release |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -100.7 ps at SS (284 endpoints, scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF (294 endpoints, the banks' ring reset inputs), from the bank's views | top sign-off run, 82fa8ae (runs/top_route.rst, fourth pass); open |
-| flat timing across the levels | not negative | setup -323.3 ps at SS (a scan hop from bank 7), hold -111.0 ps at SS and -99.4 ps at FF (banks' ring_reset registers) | `scripts/flat_timing.py` on the final netlists and SPEF, 82fa8ae; open |
-| clock levels | port-register pairs within 50 ps of the mean skew | 278.8 ps (core_clk), 261.1 ps (ring_clk); banks' registers 130 to 167 ps after the top's | `scripts/flat_timing.py --clock-levels`, 82fa8ae; open |
-| top port-register skew | at most 47 ps | 100.7 ps on core_clk at SS | top sign-off run, 82fa8ae; open |
-| top slew, routed | at most 320 ps at SS | 34 pins over, worst 542.8 ps on a scan hop | as above; open |
-| top routing and DRC | no marker | none (routing check, and DRC on 580 windows) | as above |
-| top LVS | every n-well tapped, no short | no short; 3,936 n-wells reach no tap | as above; open |
-| top static drop | at most 1.5% | 1.57% (VDD, 11.0 mV in `u_bank4`), 1.80% (VSS, 12.6 mV in `u_bank6`); drop map runs/mgr_top_drop.png | `signoff --only ir` on the release build, 9faf02f; open |
+| top setup and hold, routed | not negative in every mode and corner | setup -89.3 ps at SS (527 endpoints, through gate clones of the post-route repair), hold -5.0 ps at FF (41 endpoints, `link_state` inputs), from the bank's views | top sign-off run in parts, fifth pass, 8a3cf3e (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -89.7 ps at SS (the same path), hold -1.7 ps at SS and -1.3 ps at FF | `scripts/flat_timing.py` on the final netlists and SPEF, fifth pass, 8a3cf3e; open |
+| clock levels | port-register pairs within 50 ps of the mean skew | core_clk 39.1 ps, ring_clk 27.4 ps; the banks' register means within 13 ps of the top's | `scripts/flat_timing.py --clock-levels`, fifth pass, 8a3cf3e; passes |
+| top port-register skew | at most 47 ps | 51.1 ps on core_clk at FF (25 of 1,956 registers) | top sign-off run in parts, fifth pass, 8a3cf3e; open |
+| top slew, routed | at most 320 ps at SS | 44 pins over, worst 466.8 ps (`wire25864/A`); clock slew at TT 37.5 ps against 60 (passes) | as above; open |
+| top routing and DRC | no marker | router 0 markers; DRC of the fifth pass not finished when this was written (main of 58b5845 passed on 580 windows) | as above; open |
+| top LVS | every n-well tapped, no short | passes | as above |
+| top static drop | at most 1.5% | 1.24%; drop map of an earlier build runs/mgr_top_drop.png | as above; passes |
 | equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 6.7% (4,200 of 62,368 cells), both routed | scripts/check_slvt.tcl on the final databases, 82fa8ae |
+| SLVT share | at most 25% at each level | bank 9.7%, top 7.4% (4,812 of 64,889 cells), both routed | scripts/check_slvt.tcl on the final databases, fifth pass, 8a3cf3e |
 | channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py` on the final netlists of both levels, 82fa8ae |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, 82fa8ae |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 (64,950 flops) | `scripts/scan_shift_sim.py` on the final netlists of both levels, fifth pass, 8a3cf3e |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, fifth pass, 8a3cf3e |
 | everything else in the limits | SIGNOFF PASS at both levels | bank of main signed off; release's bank and the top not | bank sign-off run, f5ced3e; signoff/pending |
 
 `make signoff` has not yet run in one go from a clean checkout (runs/make_signoff.rst).
