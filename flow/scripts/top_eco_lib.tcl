@@ -372,8 +372,15 @@ proc eco_split_long_nets {report cell {least_um 20} {segment_um 90} {bank_slew_p
         incr count -1
         break
       }
-      # the buffer takes a number after the name given, so it is found as the loads' new driver
-      set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+      # The buffer takes a number after the name given, so it is found as the new driver of the pins
+      # that it was put ahead of. Taken from the net's first load instead, every later buffer went
+      # in ahead of the first one again: the chain ran from the driver to the buffer nearest it and
+      # back to the first, and in the build of 69879f7 that last wire of up to 418 um gave the worst
+      # slew pins at sign-off (eco_slew_14633886/A, 1.078 ns).
+      set first [lindex $pins 0]
+      set slash [string last / $first]
+      set load [[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
+      set buffer [[[$load getNet] getFirstOutput] getInst]
       set pins [list [$buffer getName]/A]
     }
     puts [format "eco: %s, %d loads %.1f um from the driver: %d slew buffers" $net_name $loads $distance $buffers]
