@@ -86,7 +86,8 @@ proc eco_groups {clock} {
   return $groups
 }
 
-# {keys slow fast sizes}: each leaf group's key, mean late arrival at SS and at FF (ps), and sinks
+# {keys slow fast sizes edges}: each leaf group's key, mean late arrival at SS and at FF (ps), sinks, and
+# the slew (ps, slowest corner) at the key, the pin that a chain would be put ahead of
 proc eco_group_means {clock} {
   sta::worst_slack_cmd max
   set groups [eco_groups $clock]
@@ -94,6 +95,7 @@ proc eco_group_means {clock} {
   set slow {}
   set fast {}
   set sizes {}
+  set edges {}
   dict for {key pins} $groups {
     set sum_slow 0.0
     set sum_fast 0.0
@@ -103,12 +105,17 @@ proc eco_group_means {clock} {
       set sum_fast [expr {$sum_fast + [dict get $arrivals fast]}]
     }
     set count [llength $pins]
+    set edge 0.0
+    if {![string match split:* $key]} {
+      set edge [get_property [sta::find_pin $key] slew_max]
+    }
+    lappend edges $edge
     lappend keys $key
     lappend slow [expr {$sum_slow / $count}]
     lappend fast [expr {$sum_fast / $count}]
     lappend sizes $count
   }
-  return [list $keys $slow $fast $sizes]
+  return [list $keys $slow $fast $sizes $edges]
 }
 
 proc eco_percentile {values fraction} {
@@ -131,7 +138,15 @@ proc eco_percentile {values fraction} {
 # bank's insertion, at SS, as in the clock stage.
 proc eco_balance {clock bank_view delays {tolerance 8} {span 60} {step 5}} {
   lassign $delays d_slow d_fast
-  lassign [eco_group_means $clock] keys slow fast sizes
+  lassign [eco_group_means $clock] keys slow fast sizes edges
+  # A chain ahead of a leaf driver whose input edge is slow (the end of a long wire) does not add its
+  # delay: it takes the slow edge off the leaf driver. In the build of 69879f7 the link state's seven
+  # leaf groups, whose drivers sat 115 ps (SS) down one wire, got one chain cell each and came out 23 ps
+  # (SS) and 27 ps (FF) earlier than the other groups against the prediction, 55 ps before the mean at
+  # SS. Such groups take no chain here; the others are balanced around them.
+  set fixed [lmap edge $edges {expr {$edge > $::eco_slow_edge_ps}}]
+  puts [format "eco: %s, %d leaf groups with an edge over %.0f ps at their chain pin take no chain" \
+    $clock [tcl::mathop::+ 0 {*}$fixed] $::eco_slow_edge_ps]
   set bank_groups [balance_bank_groups $clock]
   set insertion [balance_bank_insertion $bank_view $clock]
   set latest_bank [tcl::mathfunc::max {*}[concat {*}[dict values $bank_groups]]]
@@ -142,7 +157,7 @@ proc eco_balance {clock bank_view delays {tolerance 8} {span 60} {step 5}} {
   set trials {}
   for {set raise 0} {$raise <= $span} {incr raise $step} {
     set target [expr {$base + $raise}]
-    set counts [eco_joint_counts $slow $fast $sizes $target $d_slow $d_fast $tolerance]
+    set counts [eco_joint_counts $slow $fast $sizes $fixed $target $d_slow $d_fast $tolerance]
     lassign [eco_predict $slow $fast $sizes $counts $d_slow $d_fast] spread_slow spread_fast
     set spread [expr {max($spread_slow, $spread_fast)}]
     set buffers [tcl::mathop::+ {*}$counts]
@@ -158,7 +173,7 @@ proc eco_balance {clock bank_view delays {tolerance 8} {span 60} {step 5}} {
     }
   }
   set target [expr {$base + $raise}]
-  set counts [eco_joint_counts $slow $fast $sizes $target $d_slow $d_fast $tolerance]
+  set counts [eco_joint_counts $slow $fast $sizes $fixed $target $d_slow $d_fast $tolerance]
   puts [format "eco: %s registers aimed at %.1f ps at SS (base %.1f ps, +%d ps), bank pins at %.1f ps (%.1f ps of insertion in the bank)" \
     $clock $target $base $raise [expr {$target - $insertion}] $insertion]
 
@@ -199,8 +214,8 @@ proc eco_counts {slow target delay tolerance} {
 # Counts aimed at both corners: from the counts at SS alone, each group takes the count within three
 # of it that brings it nearest to the target at SS and to the sinks' mean at FF, the larger of the two
 # distances counting.
-proc eco_joint_counts {slow fast sizes target d_slow d_fast tolerance} {
-  set counts [eco_counts $slow $target $d_slow $tolerance]
+proc eco_joint_counts {slow fast sizes fixed target d_slow d_fast tolerance} {
+  set counts [lmap count [eco_counts $slow $target $d_slow $tolerance] held $fixed {expr {$held ? 0 : $count}}]
   set total 0
   set sum_fast 0.0
   foreach f $fast size $sizes count $counts {
@@ -208,10 +223,11 @@ proc eco_joint_counts {slow fast sizes target d_slow d_fast tolerance} {
     set sum_fast [expr {$sum_fast + $size * ($f + $count * $d_fast)}]
   }
   set target_fast [expr {$sum_fast / $total}]
-  lmap s $slow f $fast count $counts {
+  lmap s $slow f $fast count $counts held $fixed {
     set best $count
     set best_cost inf
-    for {set n [expr {max(0, $count - 3)}]} {$n <= $count + 3} {incr n} {
+    set last [expr {$held ? 0 : $count + 3}]
+    for {set n [expr {max(0, $count - 3)}]} {$n <= $last} {incr n} {
       set cost [expr {max(abs($s + $n * $d_slow - $target), abs($f + $n * $d_fast - $target_fast))}]
       if {$cost < $best_cost - 0.5 || ($cost < $best_cost + 0.5 && abs($n - $count) < abs($best - $count))} {
         set best $n
@@ -221,6 +237,8 @@ proc eco_joint_counts {slow fast sizes target d_slow d_fast tolerance} {
     set best
   }
 }
+
+set ::eco_slow_edge_ps 50
 
 # largest distance of a group mean from the sinks' mean, at SS and at FF
 proc eco_predict {slow fast sizes counts d_slow d_fast} {
