@@ -59,7 +59,19 @@ chains cannot remove that difference; the balance instead tries targets from the
 (the latest group at SS, 2% aside) to 60 ps later, sets each group's chain from its gap at SS
 and moves it by up to three cells towards the FF mean, and takes the earliest target within
 2 ps of the least predicted distance of any group from the mean, at either corner. Bank taps
-get chains to the target less the bank's insertion, as before.
+get chains to the target less the bank's insertion, as before. A group whose leaf driver sees an
+edge over 50 ps at its input (the end of a long wire) takes no chain: a chain cell there takes
+the slow edge off the leaf driver instead of adding its delay, and in the sixth pass the link
+state's seven such groups came out 23 ps (SS) and 27 ps (FF) earlier than predicted. The
+post-route repair routes every net again, which moves the tree's own wires (the input ports'
+register tree came out up to 23 ps earlier at SS below its second level), so the threshold
+stage that follows reads the rerouted database's own extraction and trims each clock by
+threshold swaps on the clock buffers of the groups furthest from the mean: a slower threshold
+for an early group, a faster one for a late group, never on a bank pin's path
+(``flow/scripts/top_trim.tcl``). A swap moves no cell and no wire, and changes a buffer's delay
+by about a fifth at SS and a seventh at FF. The last repair stage (``flow/scripts/top_fix.tcl``)
+then buffers the hold and slew misses that the same extraction shows, and routes only the nets
+that it touches.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_balance.tcl]
 source [file join [file dirname [info script]] top_eco_lib.tcl]
+source [file join [file dirname [info script]] top_trim.tcl]
 # threshold swaps
 # Cells of ASAP7 come in three thresholds with one layout (_SL fastest, then _L, then _R), so a swap
 # changes no placement or wire: the routed database stays routed and its extraction stays valid.
@@ -150,6 +151,23 @@ set_false_path -from [get_ports scan_en]
 set report $::env(TOP_WORK)/reports/6_vt.rpt
 set out [open $report w]
 puts $out "before the swaps, on the extracted wires of 6_eco.odb"
+close $out
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+
+# clock trim first (flow/scripts/top_trim.tcl), since the data paths' swaps below read its clock. On
+# the sixth pass's final database a trial took core_clk's group means from 55.1 ps (SS) and 38.1 ps
+# (FF) at most from the mean to 23.6 and 26.8 ps with 144 swaps, and ring_clk's from 42.0 and 27.5 ps
+# to 19.4 and 19.2 ps with 7.
+set out [open $report a]
+foreach clock {core_clk ring_clk} {
+  set count [trim_clock $clock 6 20 300]
+  lassign [eco_group_means $clock] keys slow fast sizes
+  puts $out "clock trim: $count swaps; [eco_spread_report $clock {after the trim} $slow $fast $sizes]"
+}
+puts $out "after the clock trim"
 close $out
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
