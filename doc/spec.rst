@@ -69,9 +69,7 @@ stage that follows reads the rerouted database's own extraction and trims each c
 threshold swaps on the clock buffers of the groups furthest from the mean: a slower threshold
 for an early group, a faster one for a late group, never on a bank pin's path
 (``flow/scripts/top_trim.tcl``). A swap moves no cell and no wire, and changes a buffer's delay
-by about a fifth at SS and a seventh at FF. The last repair stage (``flow/scripts/top_fix.tcl``)
-then buffers the hold and slew misses that the same extraction shows, and routes only the nets
-that it touches.
+by about a fifth at SS and a seventh at FF.
 
 .. list-table::
    :header-rows: 1

@@ -88,9 +88,6 @@ $(TOP_WORK)/vt.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $(
 		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
 	$(call top-hash,)
 
-$(TOP_WORK)/fix.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_fix.tcl top-always
-	$(call top-hash,$(TOP_ROUTE_THREADS))
-
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
@@ -134,15 +131,7 @@ $(TOP_WORK)/6_vt.odb: $(TOP_WORK)/vt.hash $(TOP_WORK)/6_eco.odb
 	  || { tail -20 $(TOP_WORK)/logs/6_eco_extract.log; exit 1; }
 	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt.tcl \
 	  > $(TOP_WORK)/logs/6_vt.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt.log; exit 1; }
-# last hold and slew repair on the database after the swaps, routing only the nets that it touches
-$(TOP_WORK)/6_fix.odb: $(TOP_WORK)/fix.hash $(TOP_WORK)/6_vt.odb
-	@echo openroad top_extract.tcl top_fix.tcl
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_vt_extract.log; exit 1; }
-	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_fix.tcl \
-	  > $(TOP_WORK)/logs/6_fix.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_fix.log; exit 1; }
-$(eval $(call top-stage,6_final,finish,6_fix,top_finish.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,6_final,finish,6_vt,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
@@ -173,7 +162,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-fix top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -185,7 +174,6 @@ top-global-route: $(TOP_WORK)/6_grt.odb
 top-route: $(TOP_WORK)/6_route.odb
 top-eco: $(TOP_WORK)/6_eco.odb
 top-vt: $(TOP_WORK)/6_vt.odb
-top-fix: $(TOP_WORK)/6_fix.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 
 # top views
