@@ -355,6 +355,16 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0 markers; DRC passes on 580 windows
      - 
      - ``top_route.rst``
+   * - top
+     - seventh pass (``bace459`` post-route stages on the fifth pass's routed database)
+     - final database, sign-off in parts, DRC alone, own checks
+     - -16.4 (sign-off)
+     - -155 (sign-off)
+     - -13.0 (sign-off, FF), -15.9 (SS); -4.2 flat (FF)
+     - 0
+     - 0 markers; DRC passes
+     - 
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

@@ -81,8 +81,17 @@ stage of threshold swaps on the rerouted database's own extraction. Setup improv
 (143 endpoints) and the slew pins fell to 29, but hold fell to -19.9 ps, port skew reads
 49.7 ps (now at SS), the clock-level check fails at 58.1 ps and the worst slew pin reads
 1,078 ps on one of the repair's own buffers: the repair's edits, legalized by up to 61 um and
-read without wires, did not land where it predicted. Its DRC run passes on 580 windows. The table gives the sixth pass's figures, with the fifth pass's where they were
-better.
+read without wires, did not land where it predicted. Its DRC run passes on 580 windows.
+
+The seventh pass ran the post-route stages of bace459 on the same routed database
+(runs/top_route.rst, "Seventh pass"): long-net chains in the right order, no chain behind a
+leaf driver with a slow input edge, and a clock trim by threshold swaps on the rerouted
+database's own extraction ahead of the data paths' swaps. Port skew now passes (31.4 ps at
+SS, 32.0 ps at FF) and with it the whole clocks check; setup reads -16.4 ps (22 endpoints),
+hold -15.9 ps at SS and -13.0 ps at FF, 25 slew pins (worst 491.8 ps), flat timing -42.7 ps
+setup and -15.7 ps hold, and DRC passes. The clock-level check fails on core_clk (69.3 ps):
+the banks' registers now sit 19 to 37 ps after the top's. The table gives the seventh pass's
+figures, with the earlier passes' where they were better.
 
 ## Targets and results
 
@@ -102,21 +111,21 @@ through the fakeram macros rests on their typical-only model and is an estimate.
 | bank setup and hold, routed | not negative in every mode and corner | release: setup +6.7 ps at SS, hold +3.3 ps at FF, both modes; main: +33.9 ps and +3.2 ps | release: bank sign-off run of `make signoff`, c8cb514; main: bank sign-off run, f5ced3e, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | release: one pin at 322.8 ps, a 104 um scan hop; main: none | as above; open in the release |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -56.6 ps at SS (143 endpoints, buffer 3's `loaded` to buffer 1's head registers), hold -19.9 ps at FF (39 endpoints, `link_state` inputs) and -14.5 ps at SS; the fifth pass: -89.3 and -5.0 ps; from the bank's views | top sign-off run in parts, sixth pass, 69879f7 (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -57.2 ps at SS, hold -14.5 ps at SS and -14.8 ps at FF (the fifth pass: -89.7, -1.7, -1.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, sixth pass, 69879f7; open |
-| clock levels | port-register pairs within 50 ps of the mean skew | core_clk 58.1 ps, ring_clk 57.7 ps (the fifth pass passed: 39.1 and 27.4 ps) | `scripts/flat_timing.py --clock-levels`, sixth pass, 69879f7; open |
-| top port-register skew | at most 47 ps | 49.7 ps on core_clk at SS (46 of 1,956 registers; the fifth pass: 51.1 ps at FF) | top sign-off run in parts, sixth pass, 69879f7; open |
-| top slew, routed | at most 320 ps at SS | 29 pins over, worst 1,078 ps (`eco_slew_14633886/A`, a buffer of the repair; the fifth pass: 44 pins, worst 466.8 ps); clock slew at TT passes | as above; open |
-| top routing and DRC | no marker | router 0 markers; DRC passes on 580 of 2,898 windows (no judged marker; 804,702 in the stock rules, not judged), on the fifth and the sixth pass's layouts | `signoff --only drc` on the final databases, fifth pass 8a3cf3e and sixth pass 69879f7; passes |
-| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, sixth pass, 69879f7 |
+| top setup and hold, routed | not negative in every mode and corner | setup -16.4 ps at SS (22 endpoints, `req0_valid` to a request slot's clock gate), hold -13.0 ps at FF (83 endpoints, `credit_return` inputs), -15.9 ps at SS (15) and -2.6 ps at TT (1); the sixth pass: -56.6 and -19.9 ps; from the bank's views | top sign-off run in parts, seventh pass, bace459 (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -42.7 ps at SS, hold -15.7 ps at SS and -4.2 ps at FF (the fifth pass: -89.7, -1.7, -1.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, seventh pass, bace459; open |
+| clock levels | port-register pairs within 50 ps of the mean skew | core_clk 69.3 ps (fail), ring_clk 34.1 ps (pass); the fifth pass passed both with 39.1 and 27.4 ps | `scripts/flat_timing.py --clock-levels`, seventh pass, bace459; open |
+| top port-register skew | at most 47 ps | 31.4 ps at SS, 20.3 ps at TT, 32.0 ps at FF on core_clk; passes | top sign-off run in parts, seventh pass, bace459 |
+| top slew, routed | at most 320 ps at SS | 25 pins over, worst 491.8 ps (`_67114_/A`; the sixth pass: 29 pins, worst 1,078 ps on misordered long-net chains, fixed in adde36c); clock slew at TT passes (46.4 ps) | top sign-off run in parts, seventh pass, bace459; open |
+| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker) on the fifth, sixth and seventh pass's layouts | `signoff --only drc` on the final databases, fifth pass 8a3cf3e, sixth pass 69879f7, seventh pass bace459; passes |
+| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, seventh pass, bace459 |
 | top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
-| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | top sign-off run in parts, sixth pass, 69879f7 |
+| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | top sign-off run in parts, seventh pass, bace459 |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 8.8% (5,935 of 67,487 cells), both routed | scripts/check_slvt.tcl on the final databases, sixth pass, 69879f7 |
+| SLVT share | at most 25% at each level | bank 9.7%, top 8.1% (5,363 of 66,422 cells), both routed | scripts/check_slvt.tcl on the final databases, seventh pass, bace459 |
 | channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, sixth pass, 69879f7 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, sixth pass, 69879f7 |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, seventh pass, bace459 |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, seventh pass, bace459 |
 | everything else in the limits | SIGNOFF PASS at both levels | bank of main signed off; release's bank and the top not | bank sign-off run, f5ced3e; signoff/pending |
 
 `make signoff` has not yet run in one go from a clean checkout (runs/make_signoff.rst).
