@@ -71,6 +71,24 @@ for an early group, a faster one for a late group, never on a bank pin's path
 (``flow/scripts/top_trim.tcl``). A swap moves no cell and no wire, and changes a buffer's delay
 by about a fifth at SS and a seventh at FF.
 
+A second repair round follows (``6_eco2``, ``6_vt2``). It reads the first round's final
+database on its own extraction, moves no register group's clock, and first re-aims the banks:
+the first round aimed each bank pin at the registers' late-arrival target less the bank view's
+clock tree path, which carries no derate, so every bank was aimed 0.05 x 248.5 = 12.4 ps late
+at SS, and the top's groups then came out about 17 ps earlier than predicted; the flat
+clock-level check of the seventh pass read the banks' registers 19 to 37 ps after the top's.
+The second round takes each bank's registers as its pin's late arrival plus the view's path
+with the late derate, and moves every bank that lies more than 4 ps after the top registers'
+mean at SS onto it, by taking chain cells out of its tap's path (about 28 ps each) and swapping
+the rest to a faster threshold (about 6 ps each). It then repairs slew, setup (sizing only) and
+hold on those wires, routes every net again, and its threshold stage adds, after the trim and
+the data swaps, clock swaps driven by the endpoints that still miss
+(``flow/scripts/top_skew.tcl``): each failing endpoint's clock path, and that of its worst
+path's launching register, is offered a threshold swap in the direction that helps, and the
+timer keeps it only if the slack at the data and output pins of every register below the cell
+improves, the design's worst setup and hold do not fall, no register moves more than 12 ps and
+no port register ends more than 40 ps from its clock's mean.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,13 +1,22 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_balance.tcl]
 source [file join [file dirname [info script]] top_eco_lib.tcl]
+# The first round (6_eco) reads the routed database and balances the clock on it. The second round
+# (6_eco2: TOP_ECO_SOURCE=6_vt, TOP_ECO_STAGE=6_eco2, TOP_ECO_BALANCE=0) reads the first round's final
+# database after its threshold swaps and leaves the clock tree as it stands: the first round's reroute
+# moved the clock while its repair could not see it (its hold repair aimed at 12 ps of margin, and
+# sign-off then read -15.9 ps at SS), so the second round repairs what is left on wires that are now
+# close to final, and moves no clock cell.
+set source [expr {[info exists ::env(TOP_ECO_SOURCE)] ? $::env(TOP_ECO_SOURCE) : "6_route"}]
+set stage [expr {[info exists ::env(TOP_ECO_STAGE)] ? $::env(TOP_ECO_STAGE) : "6_eco"}]
+set balance [expr {[info exists ::env(TOP_ECO_BALANCE)] ? $::env(TOP_ECO_BALANCE) : 1}]
 set ::clock_tree_built 1
-load_top $::env(TOP_WORK)/6_route.odb
+load_top $::env(TOP_WORK)/$source.odb
 set block [ord::get_db_block]
 rename_net_named_cells
 set reports $::env(TOP_WORK)/reports
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_WORK)/6_route.spef
+  read_spef -corner $corner $::env(TOP_WORK)/$source.spef
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -23,18 +32,26 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_before.rpt
-report_worst_slack -min -digits 1 >> $reports/6_eco_before.rpt
-report_worst_slack -max -digits 1 >> $reports/6_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_before.rpt
+report_worst_slack -min -digits 1 >> $reports/${stage}_before.rpt
+report_worst_slack -max -digits 1 >> $reports/${stage}_before.rpt
 
 # clock balance on extracted arrivals at both corners (flow/scripts/top_eco_lib.tcl)
-set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
-set chain_delays [eco_chain_delays]
-set ::balance_prefix balance_route
-foreach clock {core_clk ring_clk} {
-  eco_balance $clock $bank_slow_view $chain_delays
+if {$balance} {
+  set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
+  set chain_delays [eco_chain_delays]
+  set ::balance_prefix balance_route
+  foreach clock {core_clk ring_clk} {
+    eco_balance $clock $bank_slow_view $chain_delays
+  }
+  puts "balance: $::balance_count delay buffers after the route"
+} else {
+  # second round: core_clk's banks are moved onto the top registers' mean (top_eco_lib.tcl). ring_clk
+  # passed the level check in the seventh pass (34.1 ps) and is left as it stands.
+  set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
+  set chain_delays [eco_chain_delays]
+  eco_reaim_banks core_clk $bank_slow_view $chain_delays
 }
-puts "balance: $::balance_count delay buffers after the route"
 
 # The hold margin covers the change that the reroute below makes to the extracted figures: with 5 ps,
 # 27 link_state inputs missed by up to 5.5 ps at sign-off.
@@ -47,7 +64,7 @@ puts "balance: $::balance_count delay buffers after the route"
 # Long nets are buffered ahead of repair_design, on the pins that the extraction shows over the limit:
 # repair_design reads each net that it edits without wires, and in the build of 8a3cf3e it left no
 # violation that it could see while 44 pins read over the limit after the reroute.
-eco_split_long_nets $reports/6_eco_slew.rpt BUFx6f_ASAP7_75t_L
+eco_split_long_nets $reports/${stage}_slew.rpt BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -repair_tns 100 -setup_margin 5
@@ -95,8 +112,8 @@ global_connect
 # 227 to 817 slew buffers among about 7,000 new or resized cells) was still in its maze passes after
 # 43 and 9 minutes, where the route stage's full global route takes under 5.
 pin_access
-global_route -verbose -congestion_report_file $reports/6_eco_congestion.rpt
+global_route -verbose -congestion_report_file $reports/${stage}_congestion.rpt
 
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/6_eco_antennas.rpt
-save_top 6_eco
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $reports/${stage}_antennas.rpt
+save_top $stage

@@ -406,3 +406,92 @@ proc eco_split_long_nets {report cell {least_um 20} {segment_um 90} {bank_slew_p
   puts "eco: $count slew buffers on long nets, $skipped violations left to repair_design"
   return $count
 }
+
+# Bank re-aim of the second repair round
+# The first round's balance aimed each bank's clock pin at the registers' target less the bank view's
+# clock tree path. The target is a late arrival, which carries the SDC's late derate (1.05 on cells and
+# wires), while the view's path carries none, so the banks were aimed 0.05 x 248.5 = 12.4 ps late at SS;
+# and the top's groups came out about 17 ps earlier than predicted after the reroute. The flat clock
+# level check of the seventh pass then read the banks' registers 19 to 37 ps after the top's and failed
+# (69.3 ps against 50, the link state's columns into banks 2 and 6). Here each bank's register latency
+# is taken as its pin's late arrival plus the view's path with the late derate, and each bank that
+# lies more than tolerance ps after the top registers' mean at SS is moved earlier: whole chain cells
+# come out of its tap's path, and the rest is taken by faster thresholds on the chain cells left.
+set ::eco_late_derate 1.05
+
+# the balance chain cells on the path of a bank's clock pin, tap first: cells that drive one load
+proc eco_bank_chain {inst clock} {
+  set chain {}
+  set net [[$inst findITerm $clock] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match balance_* [$cell getName]] && [[$cell getMaster] getName] eq $::balance_cell
+        && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+      lappend chain $cell
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# takes a chain cell out: its load moves onto its input net
+proc eco_remove_chain_cell {cell} {
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm Y] getNet]
+  set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+}
+
+proc eco_reaim_banks {clock bank_view delays {tolerance 4}} {
+  lassign $delays d_slow d_fast
+  set insertion [expr {[balance_bank_insertion $bank_view $clock] * $::eco_late_derate}]
+  lassign [eco_group_means $clock] keys slow fast sizes
+  set total 0
+  set sum 0.0
+  foreach s $slow n $sizes {
+    incr total $n
+    set sum [expr {$sum + $n * $s}]
+  }
+  set mean [expr {$sum / $total}]
+  # the step of a threshold swap on one chain cell, from the trim's factors (top_trim.tcl)
+  set swap_step [expr {$d_slow * (1.0 - 0.78)}]
+  set removed 0
+  set swapped 0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match mgr_bank* [[$inst getMaster] getName]]} continue
+    set arrival [dict get [eco_corner_arrivals [$inst getName]/$clock] slow]
+    set offset [expr {$arrival + $insertion - $mean}]
+    set chain [eco_bank_chain $inst $clock]
+    set cut 0
+    set swaps 0
+    if {$offset > $tolerance} {
+      set cut [expr {min([llength $chain], int(floor(($offset + $swap_step / 2) / $d_slow)))}]
+      set rest [expr {$offset - $cut * $d_slow}]
+      set swaps [expr {max(0, min([llength $chain] - $cut, int(round($rest / $swap_step))))}]
+      if {![info exists ::eco_dry_run]} {
+        foreach cell [lrange $chain 0 [expr {$cut - 1}]] {
+          eco_remove_chain_cell $cell
+        }
+        set stem [string map {_R {}} $::balance_cell]
+        foreach cell [lrange $chain $cut [expr {$cut + $swaps - 1}]] {
+          $cell swapMaster [[ord::get_db] findMaster ${stem}_L]
+        }
+      }
+      incr removed $cut
+      incr swapped $swaps
+    }
+    puts [format "eco: %s %s pin at %.1f ps at SS, registers at %.1f ps against the top's mean %.1f ps (%+.1f): %d of %d chain cells out, %d to a faster threshold" \
+      $clock [$inst getName] $arrival [expr {$arrival + $insertion}] $mean $offset $cut [llength $chain] $swaps]
+  }
+  return [list $removed $swapped]
+}

@@ -139,18 +139,24 @@ proc eco_vt_hold {rounds margin keep} {
   return $swapped
 }
 
+# The first round reads 6_eco and writes 6_vt. The second (TOP_VT_SOURCE=6_eco2, TOP_VT_STAGE=6_vt2,
+# TOP_VT_SKEW=1) reads the second repair's database and ends with the endpoint-driven clock swaps of
+# flow/scripts/top_skew.tcl.
+set source [expr {[info exists ::env(TOP_VT_SOURCE)] ? $::env(TOP_VT_SOURCE) : "6_eco"}]
+set stage [expr {[info exists ::env(TOP_VT_STAGE)] ? $::env(TOP_VT_STAGE) : "6_vt"}]
+set skew [expr {[info exists ::env(TOP_VT_SKEW)] ? $::env(TOP_VT_SKEW) : 0}]
 set ::clock_tree_built 1
-load_top $::env(TOP_WORK)/6_eco.odb
+load_top $::env(TOP_WORK)/$source.odb
 rename_net_named_cells
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_WORK)/6_eco.spef
+  read_spef -corner $corner $::env(TOP_WORK)/$source.spef
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-set report $::env(TOP_WORK)/reports/6_vt.rpt
+set report $::env(TOP_WORK)/reports/$stage.rpt
 set out [open $report w]
-puts $out "before the swaps, on the extracted wires of 6_eco.odb"
+puts $out "before the swaps, on the extracted wires of $source.odb"
 close $out
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
@@ -186,10 +192,14 @@ set hold_swaps [eco_vt_hold 3 $hold_margin_ps $keep_ps]
 set out [open $report a]
 puts $out [format "after %d swaps to a faster threshold and %d to a slower one" $setup_swaps $hold_swaps]
 close $out
+if {$skew} {
+  source [file join [file dirname [info script]] top_skew.tcl]
+  skew_run $report
+}
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
-save_top 6_vt
+save_top $stage
