@@ -292,3 +292,44 @@ proc skew_run {report {rounds 4} {setup_margin 1.0} {hold_margin 1.0}} {
   close $out
   return $accepted
 }
+
+# The trim of top_trim.tcl, one round at a time, each round undone and the trim ended if it takes
+# the design's worst setup or hold more than 1 ps below where the trim began. In the second round
+# of the eighth pass the unguarded trim took setup from -15.2 to -26.1 ps (TNS -207 to -625 ps)
+# with 128 swaps while it brought core_clk's groups from 36.8 / 42.3 ps (SS / FF) to 31.7 / 32.0 ps
+# from the mean.
+proc skew_trim {clock rounds tolerance per_round} {
+  set block [ord::get_db_block]
+  set start_setup [skew_worst max]
+  set start_hold [skew_worst min]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        dict set masters [$inst getName] $master
+      }
+    }
+    set count [trim_clock $clock 1 $tolerance $per_round]
+    if {$count == 0} break
+    set setup [skew_worst max]
+    set hold [skew_worst min]
+    if {$setup < min($start_setup, 0.0) - 1.0 || $hold < min($start_hold, 0.0) - 1.0} {
+      set undone 0
+      dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          incr undone
+        }
+      }
+      puts [format "trim: %s round %d undone (%d swaps): setup %.1f ps and hold %.1f ps against %.1f and %.1f ps at the start" \
+        $clock $round $undone $setup $hold $start_setup $start_hold]
+      break
+    }
+    incr swaps $count
+    puts [format "trim: %s round %d kept, %d swaps, setup %.1f ps, hold %.1f ps" $clock $round $count $setup $hold]
+  }
+  return $swaps
+}

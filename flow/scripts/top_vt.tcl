@@ -163,13 +163,21 @@ report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
+if {$skew} {
+  source [file join [file dirname [info script]] top_skew.tcl]
+}
+
 # clock trim first (flow/scripts/top_trim.tcl), since the data paths' swaps below read its clock. On
 # the sixth pass's final database a trial took core_clk's group means from 55.1 ps (SS) and 38.1 ps
 # (FF) at most from the mean to 23.6 and 26.8 ps with 144 swaps, and ring_clk's from 42.0 and 27.5 ps
 # to 19.4 and 19.2 ps with 7.
 set out [open $report a]
 foreach clock {core_clk ring_clk} {
-  set count [trim_clock $clock 6 20 300]
+  if {$skew} {
+    set count [skew_trim $clock 6 20 300]
+  } else {
+    set count [trim_clock $clock 6 20 300]
+  }
   lassign [eco_group_means $clock] keys slow fast sizes
   puts $out "clock trim: $count swaps; [eco_spread_report $clock {after the trim} $slow $fast $sizes]"
 }
@@ -193,7 +201,6 @@ set out [open $report a]
 puts $out [format "after %d swaps to a faster threshold and %d to a slower one" $setup_swaps $hold_swaps]
 close $out
 if {$skew} {
-  source [file join [file dirname [info script]] top_skew.tcl]
   skew_run $report
 }
 report_worst_slack -max -digits 1 >> $report
