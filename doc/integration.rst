@@ -102,36 +102,25 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
 
    * - clock
      - period, func / shift
-     - insertion at SS
+     - insertion at SS (mean of early and late arrival)
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 497 to 646 ps (mean 543 ps) and bank registers 600 to 706 ps, with a spread of the eight bank means of 22.6 ps
-     - clock-level check on the extracted netlists, third pass of ``runs/top_route.rst`` (``86a0cf0``)
-   * - ``core_clk`` at the pins of ``u_bank0`` to ``u_bank7``
-     - 
-     - 420.5 to 439.2 ps from placement estimates
-     - balance step, second pass of ``runs/top_route.rst``
-   * - ``core_clk`` inside the bank
-     - 
-     - 187.6 ps (est.), the mean of the shortest and longest clock path of the routed bank's slow view, at most 243 ps
-     - second and third pass of ``runs/top_route.rst``
+     - top registers 705.8 to 775.8 ps (mean 739.6 ps); bank registers: banks 0, 1, 4 and 5 at means of 763.5 to 771.0 ps, banks 2, 3, 6 and 7 at 729.5 to 732.5 ps
+     - clock-level check (``make check-clock-levels``) on the final netlists of the eighth pass, ``e0c1c3a``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
-     - top registers 617.9 to 681.3 ps (mean 651.6 ps) from placement estimates, and a spread of the eight bank means of 100.8 ps once extracted
-     - balance step, second pass, and the clock-level check of the third pass of ``runs/top_route.rst``
-   * - ``ring_clk`` at the pins of ``u_bank0`` to ``u_bank7``
+     - top registers 535.2 to 568.2 ps (mean 549.8 ps); bank means 555.3 to 589.3 ps
+     - as above
+   * - ``core_clk`` / ``ring_clk`` inside the bank
      - 
-     - 559.6 to 577.9 ps from placement estimates
-     - balance step, second pass of ``runs/top_route.rst``
-   * - ``ring_clk`` inside the bank
-     - 
-     - 83.2 ps (est.), as for ``core_clk``
-     - second pass of ``runs/top_route.rst``
+     - 248.5 ps / 141.4 ps (est.), the mean of the shortest and longest clock path of the routed bank's slow view
+     - bank views of ``56ddc82``
 
-The top's tree was balanced on placement estimates, which put its registers about 84 ps
-later than extraction does, so on ``core_clk`` the banks' registers arrive about 90 ps
-after the top's.
+The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
+Clocking). In the eighth pass the banks were re-aimed onto the top registers' mean: the four
+banks that lost a chain cell came out 7 to 10 ps before it, the four that got faster
+thresholds alone 24 to 31 ps after it.
 
 Resets
 ------
@@ -332,11 +321,14 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Flat timing of the fourth pass (``boundary_by_bank.csv`` of ``make check-flat``, commit
-``82fa8ae``, both netlists with every bank's SPEF) gives the worst slack of each bank's
-boundary paths over its groups (from the top, to the top, from other banks), with the group
-in parentheses. The bank netlist is the same at all eight placements, so the differences come
-from the top's wires and the clock arrival at each bank.
+Flat timing of the eighth pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
+netlists of ``e0c1c3a``, both netlists with every bank's SPEF) gives the worst slack of each
+bank's boundary paths over its groups (from the top, to the top, from other banks), with the
+group in parentheses. The bank netlist is the same at all eight placements, so the differences
+come from the top's wires and the clock arrival at each bank. In the eighth pass's second
+repair round every bank was moved about 12 to 34 ps earlier at SS onto the top registers' mean
+(``runs/top_route.rst``), which gives setup to the top and hold from the top about that much,
+and takes it from hold to the top and setup from the top.
 
 .. list-table::
    :header-rows: 1
@@ -349,170 +341,171 @@ from the top's wires and the clock arrival at each bank.
    * - ``u_bank0``
      - func
      - slow
-     - -115.4 (to top)
-     - -27.9 (from top)
+     - +138.6 (from top)
+     - +75.4 (from top)
    * - ``u_bank0``
      - func
      - fast
-     - +178.9 (from top)
-     - -83.3 (from top)
+     - +296.2 (from top)
+     - +0.9 (from top)
    * - ``u_bank0``
      - shift
      - slow
-     - +5358.9 (from top)
-     - -27.9 (from top)
+     - +5360.4 (from top)
+     - +75.4 (from top)
    * - ``u_bank0``
      - shift
      - fast
-     - +5530.4 (from top)
-     - -83.3 (from top)
+     - +5550.9 (from top)
+     - +0.9 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - +24.6 (from top)
-     - -111.0 (from top)
+     - +113.9 (from top)
+     - +52.3 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +212.0 (from top)
-     - -99.4 (from top)
+     - +270.0 (from top)
+     - -1.3 (from top)
    * - ``u_bank1``
      - shift
      - slow
-     - +5464.2 (from top)
-     - -111.0 (from top)
+     - +5551.2 (from top)
+     - +52.3 (to top)
    * - ``u_bank1``
      - shift
      - fast
-     - +5647.9 (from top)
-     - -99.4 (from top)
+     - +5700.8 (from top)
+     - -1.3 (from top)
    * - ``u_bank2``
      - func
      - slow
-     - -47.5 (to top)
-     - -26.5 (from top)
+     - -31.1 (from top)
+     - -8.9 (to top)
    * - ``u_bank2``
      - func
      - fast
-     - +173.8 (from top)
-     - -46.1 (from top)
+     - +170.8 (from top)
+     - -3.2 (to top)
    * - ``u_bank2``
      - shift
      - slow
-     - +5441.5 (from top)
-     - -26.5 (from top)
+     - +5406.2 (from top)
+     - -8.9 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5609.7 (from top)
-     - -46.1 (from top)
+     - +5601.6 (from top)
+     - -3.2 (to top)
    * - ``u_bank3``
      - func
      - slow
-     - -115.8 (to top)
-     - +9.1 (from top)
+     - -13.3 (from top)
+     - +2.2 (to top)
    * - ``u_bank3``
      - func
      - fast
-     - +222.5 (from top)
-     - -18.5 (from top)
+     - +268.8 (from top)
+     - -9.3 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5500.9 (from top)
-     - +9.1 (from top)
+     - +5548.8 (from top)
+     - +2.2 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5658.4 (from top)
-     - -18.5 (from top)
+     - +5699.7 (from top)
+     - -9.3 (to top)
    * - ``u_bank4``
      - func
      - slow
-     - -153.5 (to top)
-     - -83.7 (from top)
+     - +34.0 (from top)
+     - +40.4 (to top)
    * - ``u_bank4``
      - func
      - fast
-     - +110.8 (from top)
-     - -96.7 (from top)
+     - +213.6 (from top)
+     - -0.7 (from top)
    * - ``u_bank4``
      - shift
      - slow
-     - +5330.1 (from top)
-     - -83.7 (from top)
+     - +5374.1 (from top)
+     - +40.4 (to top)
    * - ``u_bank4``
      - shift
      - fast
-     - +5483.3 (from top)
-     - -96.7 (from top)
+     - +5569.0 (from top)
+     - -0.7 (from top)
    * - ``u_bank5``
      - func
      - slow
-     - -90.8 (to top)
-     - -66.2 (from top)
+     - +128.7 (from top)
+     - +49.3 (to top)
    * - ``u_bank5``
      - func
      - fast
-     - +209.3 (from top)
-     - -63.2 (from top)
+     - +291.9 (from top)
+     - +1.0 (from top)
    * - ``u_bank5``
      - shift
      - slow
-     - +5483.3 (from top)
-     - -66.2 (from top)
+     - +5566.0 (from top)
+     - +49.3 (to top)
    * - ``u_bank5``
      - shift
      - fast
-     - +5645.2 (from top)
-     - -63.2 (from top)
+     - +5722.8 (from top)
+     - +1.0 (from top)
    * - ``u_bank6``
      - func
      - slow
-     - -121.3 (to top)
-     - -50.6 (from top)
+     - -4.3 (from top)
+     - -8.7 (to top)
    * - ``u_bank6``
      - func
      - fast
-     - +97.2 (from top)
-     - -50.6 (from top)
+     - +168.9 (from top)
+     - -2.0 (to top)
    * - ``u_bank6``
      - shift
      - slow
-     - +5352.4 (from top)
-     - -50.6 (from top)
+     - +5433.0 (from top)
+     - -8.7 (to top)
    * - ``u_bank6``
      - shift
      - fast
-     - +5533.1 (from top)
-     - -50.6 (from top)
+     - +5599.7 (from top)
+     - -2.0 (to top)
    * - ``u_bank7``
      - func
      - slow
-     - -323.3 (to top)
-     - -34.1 (from top)
+     - +8.7 (from top)
+     - +1.7 (to top)
    * - ``u_bank7``
      - func
      - fast
-     - -9.0 (from top)
-     - -33.8 (from top)
+     - +221.7 (from top)
+     - -7.7 (to top)
    * - ``u_bank7``
      - shift
      - slow
-     - +5169.4 (from top)
-     - -34.1 (from top)
+     - +5338.7 (to top)
+     - +1.7 (to top)
    * - ``u_bank7``
      - shift
      - fast
-     - +5426.9 (from top)
-     - -33.8 (from top)
+     - +5588.4 (to top)
+     - -7.7 (to top)
 
-Every bank misses hold from the top at FF, at its ``ring_reset`` and ``core_reset``
-registers behind the reset distribution's last stage, and setup to the top in functional
-mode at SS, on scan hops into the top's flops and on bank 2's ``cpy_port`` to its buffer's
-``next_go``. Shift mode meets setup everywhere. The budgets above therefore do not hold at
-these placements yet, and the causes are the top's clock arrival against the banks' (see
-Clocks) and the reset distribution's hold, both open.
+Setup from the top misses at SS at banks 2 and 6 (the scan inputs' hops into the banks' first
+scan flops in functional mode, ``scan_in[2]`` to bank 2 at -31.1 ps) and at bank 3 (the request
+crossbar's target into ``arrival_mgid``, -13.3 ps); hold to the top misses at banks 2, 3, 6 and
+7 (their descriptor outputs into the response crossbar, -9.3 ps at worst), and hold from the
+top at banks 1 and 4 at FF (the reset distribution into ``ring_reset``, -1.3 and -0.7 ps). The
+budgets above therefore do not yet hold at every placement; the causes and next steps are in
+``runs/top_route.rst`` (eighth pass).
 
 Latency by bank
 ---------------
@@ -529,9 +522,9 @@ bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycl
    * - ``u_bank0`` to ``u_bank7``
      - 12 each
 
-Run: ``signoff run signoff/mgr_top.toml --only lock,design,bench,coverage,mutants`` of
-``make test`` on commit ``c8cb514`` (figures ``bench_first_copy_latency_bank0`` to
-``_bank7``).
+Run: the bench of the top's sign-off run of the eighth pass (commit ``e0c1c3a``, figures
+``first_copy_latency_bank0`` to ``_bank7``, ``make check-latency``), as of the run of commit
+``c8cb514`` before it.
 
 Software
 --------
@@ -657,8 +650,10 @@ routing (fourth pass of ``runs/top_route.rst``), about 1.5% and 1.6% with the ba
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` with its figure, from release 1.0 unless said
-otherwise.
+Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
+(``SIGNOFF PASS``); the figures of the top are from its eighth pass (post-route stages of
+``e0c1c3a``, ``runs/top_route.rst``). Release 1.0's views carry the older figures of that
+record's fourth pass.
 
 .. list-table::
    :header-rows: 1
@@ -666,27 +661,18 @@ otherwise.
    * - level
      - item
      - state
-   * - bank
-     - slew
-     - one pin at 322.8 ps against 320 ps in the release's bank; the bank of main (``f5ced3e``) has none and signs off (``SIGNOFF PASS``)
    * - top
      - slack
-     - setup -100.7 ps at SS (scan paths into and out of bank 7, the descriptor buffers' head compare and gate), hold -36.9 ps at FF at the banks' ``ring_rst_n``, from the bank's views
-   * - top
-     - flat timing and clock levels
-     - setup -323.3 ps at SS on a scan hop from bank 7, hold -111.0 ps at SS and -99.4 ps at FF at the banks' reset registers; the banks' registers arrive 130 to 167 ps after the top's
-   * - top
-     - clocks
-     - port-register skew 100.7 ps against 47 ps on ``core_clk`` at SS, clock slew up to 196 ps against 60 ps at TT on 72 pins
+     - setup -5.0 ps at SS (8 endpoints, inside the response crossbar); hold -13.5 ps at FF (55 endpoints, the ``link_state`` inputs); SS and TT hold pass; from the bank's views
    * - top
      - electrical
-     - 34 pins over the 320 ps slew limit at SS, worst 542.8 ps on a scan hop
+     - 5 pins over the 320 ps slew limit at SS (worst 366.3 ps), 2 at TT, 1 at FF
    * - top
-     - static drop
-     - 1.57% and 1.80% against 1.5%
+     - flat timing
+     - setup -31.1 ps at SS (``scan_in[2]`` into bank 2), hold -8.9 ps at SS and -9.3 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
    * - top
-     - LVS
-     - 3,936 n-wells without a tap
-   * - both
+     - clock levels
+     - ``ring_clk`` 55.3 ps against 50 ps at SS; ``core_clk`` passes (43.4 ps)
+   * - top
      - record
-     - neither level has a passing run, and ``make signoff`` has not run in one go
+     - the top has no passing run, and ``make signoff`` has not run in one go

@@ -120,6 +120,19 @@ and the own checks beside them. It is not a single ``make signoff``, but its tim
      - 26 min
      - 
 
+   * - eighth pass: second repair round of ``e0c1c3a`` (extraction, bank re-aim, repair, reroute)
+     - 1 h 23 min
+     - 25.6 GB
+   * - eighth pass: second threshold stage (extraction, trim, data and clock swaps; 4 threads, in a folder of its own), finishing, stream, views
+     - 13 min + 10 min
+     - 
+   * - eighth pass: sign-off run without DRC (``-j 6``), with the own checks beside it
+     - 32 min
+     - 18.3 GB
+
+With the second repair round and its threshold stage, a whole run takes about 2 h more than the
+fifth pass's rows: about 8 h 30 min on this machine with DRC.
+
 Bank, top stages and sign-off without DRC add up to about 5 h 15 min on this machine, with
 DRC (about 1 h 15 min) on top; the stages ran one after another but for the sign-off parts and the checks, so
 the top's detailed routes and the sign-off runs did not share the memory.

@@ -365,6 +365,16 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0 markers; DRC passes
      - 
      - ``top_route.rst``
+   * - top
+     - eighth pass (``e0c1c3a``: a second repair round on the seventh pass's final database)
+     - final database, sign-off in parts, DRC alone, own checks
+     - -5.0 (sign-off)
+     - -27 (sign-off)
+     - -13.5 (sign-off, FF; SS and TT pass); -9.3 flat (FF), -8.9 (SS)
+     - 0
+     - 0 markers; DRC passes
+     - 
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

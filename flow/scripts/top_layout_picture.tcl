@@ -15,6 +15,7 @@ set ::picture_script {
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.15 $reports/mgr_top_layout.png
+  # 0.5 um a pixel gives a picture about 1,460 pixels wide for the README
+  save_image -resolution 0.5 $reports/mgr_top_layout.png
 }
 gui::show $::picture_script false

@@ -9,132 +9,94 @@ gated by per-port egress credits. Tables are written over a register ring on the
 clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank partition
 `mgr_bank` (8 SRAM macros, hardened once, placed eight times) and the top.
 
+
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the fifth pass (8a3cf3e, `make top-layout-picture`'s script): the eight
-banks as outlines around the spine's cells and wiring, and the pins on the west, east and
-north edges, with the supply nets and the M8 and M9 straps hidden.
+The routed top of the eighth pass (`e0c1c3a`, `make top-layout-picture`): the eight banks as
+outlines above and below the spine's cells and wiring, and the pins on the west, east and
+north edges; the supply nets and the M8 and M9 straps are hidden.
+
+## What is signed off
+
+- `mgr_bank`: `SIGNOFF PASS` (build of `56ddc82` by `make signoff-bank` from an empty folder;
+  setup +33.9 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
+  runs/signoff.csv).
+- `mgr_top`: not signed off. Its eighth pass (post-route stages of `e0c1c3a` on the fifth pass's
+  routed database, sign-off in parts and DRC alone) passes every check of the sign-off command
+  but three: `slack` (setup -5.0 ps at SS on 8 endpoints, hold -13.5 ps at FF on 55 `link_state`
+  inputs), `electrical` (5 pins over the 320 ps slew limit at SS, worst 366.3 ps) and `record`
+  (written by the first whole run that passes). The own checks pass except flat timing (setup
+  -31.1 ps, hold -8.9 ps at SS and -9.3 ps at FF) and the clock levels of `ring_clk` (55.3 ps
+  against 50; `core_clk` passes at 43.4 ps). runs/top_route.rst, "Eighth pass", gives the
+  run, its causes and the next step for each item.
+- `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## Release 1.0
 
-Release 1.0 is the fourth pass, tagged `v1.0` on commit 9faf02f of branch `pass4`
-(commit c8cb514 with the post-route repair that routes every net again, 82fa8ae, and the
-regenerated power sources of the top, 9faf02f). Its bank was built from an empty folder by
-`make signoff` of a0c7ca3, and its top continued in the same folder (runs/make_signoff.rst),
-so the release did not come from one clean `make signoff`.
+Release 1.0 is the fourth pass, tagged `v1.0` on commit `9faf02f` of branch `pass4`. Its bank
+was built from an empty folder by `make signoff` of `a0c7ca3` and its top continued in the same
+folder, so the release did not come from one clean `make signoff`, and neither level of it is
+signed off (the bank read `SIGNOFF OPEN` on one slew pin 2.8 ps over the limit, the top
+`SIGNOFF FAIL`). Main has since signed off the bank and brought the top to the figures above;
+no later release is declared until one `make signoff` from a clean checkout gives its figures.
 
-Neither level is signed off. The bank's sign-off run reads `SIGNOFF OPEN` with one pin
-2.8 ps over the slew limit. The top's reads `SIGNOFF FAIL`: routing, DRC, equivalence and
-the RTL check now pass (their pending rows are removed), and timing, clocks, slew, static
-drop and n-well taps stay open with the figures below. Integration can place the views and
-read their timing, but the top's timing across the levels is not closed.
+The hand-off views are written by `make handoff` from the build and read back by
+`make handoff-readback` (runs/handoff.rst, doc/integration.rst):
 
-The hand-off views of the release are written by `make handoff` from that build and read
-back by `make handoff-readback` (runs/handoff.rst):
-
-| view | bank | top |
-|---|---|---|
-| GDS | `mgr_bank.gds` (memories as empty cells) | `mgr_top.gds`, the bank's stream merged |
-| abstract | `mgr_bank.lef` | `mgr_top.lef` |
-| Liberty, slow, typical, fast | `mgr_bank_{slow,typical,fast}.lib` | `mgr_top_{slow,typical,fast}.lib` |
-| routed netlist | `mgr_bank.v` | `mgr_top.v`, banks as instances |
-| SPEF | `mgr_bank.spef` | `mgr_top.spef`, banks excluded |
-| constraints | `mgr_bank_func.sdc`, `mgr_bank_shift.sdc` | `mgr_top_func.sdc`, `mgr_top_shift.sdc` |
-| manifest | `manifest.json`, `manifest.txt` (size, sha256, commit and run of every view) | |
-
-Main has moved on since the release. The bank built with route margins (commit f5ced3e) is
-signed off: `SIGNOFF PASS`, 28 checks, setup +33.9 ps at SS and hold +3.2 ps at FF
-(runs/bank_route.rst, runs/signoff.csv). A top routed on that bank (58b5845) passes DRC on
-580 windows, routing, equivalence, the RTL check, gate-level simulation, levels and hold in
-every mode, and reads setup -98.2 ps at SS, port skew 49.4 ps at FF against 47 ps, 27 slew
-pins, 3,944 untapped bank wells and the release's drop (runs/top_route.rst). Flat timing
-improved to -186.6 ps setup and -55.5 ps hold. That top was balanced on bank views timed
-without their wires (insertion 188 ps against 248.5 ps), which is now corrected along with
-the bank trunk, the wire figures of the estimates, the scan input pins, the top's tap cell
-and the M7 straps (runs/top_clock.rst, runs/wire_rc.rst, runs/top_wells.rst). Built so to
-global route, the top reached setup -23.2 ps with 4,708 hold buffers, against -71.5 ps and
-8,113; it is not yet routed. None of this is in the release, whose hand-off bank views carry
-the short insertion.
-
-That build was then routed and signed off in parts, DRC apart (runs/top_route.rst, "Fixes
-routed"): setup -81.1 ps at SS, hold -5.5 ps at FF, static drop 1.11% / 1.24% and LVS wells
-0 (both now pass), port skew 64.3 ps, and flat timing in functional mode -81.7 ps setup and
--4.9 ps hold (main's top: -186.6 and -55.5 ps); the clock-level check reads 85.0 ps on
-core_clk (was 242.5) and passes on ring_clk; scan shift and reset simulation pass. Its post-route repair, which tried to route
-again only the touched nets, stopped on a pin without access point and its fallback left 942
-router markers, so that database is not clean; the repair on main routes every net again, as
-it did for the top that passed DRC.
-
-The fifth pass rebuilt both levels from an empty folder (runs/top_route.rst, "Fifth pass";
-runs/make_signoff.rst). The bank signed off again (`SIGNOFF PASS`, the figures of f5ced3e).
-The top got a BUFx12 beside each clock pin, its slow register leaves cut into groups of at
-most 40 um, and a balance on the extracted arrivals after detailed routing. Clock slew (37.5
-ps against 60) and the clock-level check (39.1 ps against 50) now pass, port skew reads 51.1
-ps against 47, hold -5.0 ps and flat hold -1.7 ps. Setup reads -89.3 ps and 44 pins miss the
-slew limit: the post-route repair's gate clones and buffers sit on nets that it read without
-wires. Its DRC run passes: no marker in a judged rule on 580 windows.
-
-The sixth pass ran the top's post-route stages of 69879f7 again on the fifth pass's routed
-database (runs/top_route.rst, "Sixth pass"): a balance read at SS and FF, buffers on long nets
-and at bank pins with slow edges, setup repair by sizing alone, a fresh global route, and a new
-stage of threshold swaps on the rerouted database's own extraction. Setup improved to -56.6 ps
-(143 endpoints) and the slew pins fell to 29, but hold fell to -19.9 ps, port skew reads
-49.7 ps (now at SS), the clock-level check fails at 58.1 ps and the worst slew pin reads
-1,078 ps on one of the repair's own buffers: the repair's edits, legalized by up to 61 um and
-read without wires, did not land where it predicted. Its DRC run passes on 580 windows.
-
-The seventh pass ran the post-route stages of bace459 on the same routed database
-(runs/top_route.rst, "Seventh pass"): long-net chains in the right order, no chain behind a
-leaf driver with a slow input edge, and a clock trim by threshold swaps on the rerouted
-database's own extraction ahead of the data paths' swaps. Port skew now passes (31.4 ps at
-SS, 32.0 ps at FF) and with it the whole clocks check; setup reads -16.4 ps (22 endpoints),
-hold -15.9 ps at SS and -13.0 ps at FF, 25 slew pins (worst 491.8 ps), flat timing -42.7 ps
-setup and -15.7 ps hold, and DRC passes. The clock-level check fails on core_clk (69.3 ps):
-the banks' registers now sit 19 to 37 ps after the top's. The table gives the seventh pass's
-figures, with the earlier passes' where they were better.
+| view | bank | top | made by |
+|---|---|---|---|
+| GDS | `mgr_bank.gds` (memories as empty cells) | `mgr_top.gds`, the bank's stream merged | `bank-final`, `top-final` (KLayout) |
+| abstract | `mgr_bank.lef` | `mgr_top.lef` | `bank-views`, `top-views` |
+| Liberty, slow, typical, fast | `mgr_bank_{slow,typical,fast}.lib` | `mgr_top_{slow,typical,fast}.lib` | as above, one session a corner, from an SDC without a driving cell |
+| routed netlist | `mgr_bank.v` | `mgr_top.v`, banks as instances | the final stage of each level |
+| SPEF | `mgr_bank.spef` | `mgr_top.spef`, banks excluded | as above |
+| constraints | `mgr_bank_func.sdc`, `mgr_bank_shift.sdc` | `mgr_top_func.sdc`, `mgr_top_shift.sdc` | `constraints/` |
+| manifest | `manifest.json`, `manifest.txt` (size, sha256, commit and run of every view) | | `scripts/handoff_manifest.py` |
 
 ## Targets and results
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
-through the fakeram macros rests on their typical-only model and is an estimate.
+through the fakeram macros rests on their typical-only model and is an estimate. The top's
+figures are the eighth pass's unless said otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, 82fa8ae |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, eighth pass, e0c1c3a |
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
-| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI from e680ba4 and in the top's sign-off run, 82fa8ae |
+| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI and in the top's sign-off run, eighth pass |
 | mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), in each of two draws | `signoff --only lock,design,bench,mutants`, default and `--seed 2`, 9664d7b (doc/verification.rst) |
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
 | bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
 | top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
-| bank setup and hold, routed | not negative in every mode and corner | release: setup +6.7 ps at SS, hold +3.3 ps at FF, both modes; main: +33.9 ps and +3.2 ps | release: bank sign-off run of `make signoff`, c8cb514; main: bank sign-off run, f5ced3e, `SIGNOFF PASS` (runs/bank_route.rst) |
-| bank slew, routed | at most 320 ps at SS | release: one pin at 322.8 ps, a 104 um scan hop; main: none | as above; open in the release |
+| bank setup and hold, routed | not negative in every mode and corner | +33.9 ps at SS, +3.2 ps at FF | bank sign-off run, f5ced3e and 56ddc82, `SIGNOFF PASS` (runs/bank_route.rst) |
+| bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -16.4 ps at SS (22 endpoints, `req0_valid` to a request slot's clock gate), hold -13.0 ps at FF (83 endpoints, `credit_return` inputs), -15.9 ps at SS (15) and -2.6 ps at TT (1); the sixth pass: -56.6 and -19.9 ps; from the bank's views | top sign-off run in parts, seventh pass, bace459 (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -42.7 ps at SS, hold -15.7 ps at SS and -4.2 ps at FF (the fifth pass: -89.7, -1.7, -1.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, seventh pass, bace459; open |
-| clock levels | port-register pairs within 50 ps of the mean skew | core_clk 69.3 ps (fail), ring_clk 34.1 ps (pass); the fifth pass passed both with 39.1 and 27.4 ps | `scripts/flat_timing.py --clock-levels`, seventh pass, bace459; open |
-| top port-register skew | at most 47 ps | 31.4 ps at SS, 20.3 ps at TT, 32.0 ps at FF on core_clk; passes | top sign-off run in parts, seventh pass, bace459 |
-| top slew, routed | at most 320 ps at SS | 25 pins over, worst 491.8 ps (`_67114_/A`; the sixth pass: 29 pins, worst 1,078 ps on misordered long-net chains, fixed in adde36c); clock slew at TT passes (46.4 ps) | top sign-off run in parts, seventh pass, bace459; open |
-| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker) on the fifth, sixth and seventh pass's layouts | `signoff --only drc` on the final databases, fifth pass 8a3cf3e, sixth pass 69879f7, seventh pass bace459; passes |
-| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, seventh pass, bace459 |
+| top setup and hold, routed | not negative in every mode and corner | setup -5.0 ps at SS (8 endpoints); hold -13.5 ps at FF (55 endpoints, `link_state` inputs), passes at SS and TT; the seventh pass: -16.4 ps, -15.9 ps at SS, -13.0 ps at FF | top sign-off run in parts, eighth pass, e0c1c3a (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -31.1 ps at SS, hold -8.9 ps at SS and -9.3 ps at FF (the seventh pass: -42.7, -15.7, -4.2 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, eighth pass, e0c1c3a; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 43.4 ps (pass; was 69.3), ring_clk 55.3 ps (fail; was 34.1) | `scripts/flat_timing.py --clock-levels`, eighth pass, e0c1c3a; open |
+| top port-register skew and clock slew | at most 47 ps; at most 60 ps | pass (clocks check, every mode and corner) | top sign-off run in parts, eighth pass, e0c1c3a |
+| top slew, routed | at most 320 ps at SS | 5 pins over at SS, worst 366.3 ps (`_50224_/Y`); 2 at TT, 1 at FF (the seventh pass: 25, worst 491.8 ps) | top sign-off run in parts, eighth pass, e0c1c3a; open |
+| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker on 580 windows) | `signoff --only drc` on the final database, eighth pass, e0c1c3a |
+| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, eighth pass, e0c1c3a |
 | top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
-| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | top sign-off run in parts, seventh pass, bace459 |
+| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 8.1% (5,363 of 66,422 cells), both routed | scripts/check_slvt.tcl on the final databases, seventh pass, bace459 |
+| SLVT share | at most 25% at each level | bank 9.7%, top 8.1% (5,497 of 67,756 cells), both routed | scripts/check_slvt.tcl on the final databases, eighth pass, e0c1c3a |
 | channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, seventh pass, bace459 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, seventh pass, bace459 |
-| everything else in the limits | SIGNOFF PASS at both levels | bank of main signed off; release's bank and the top not | bank sign-off run, f5ced3e; signoff/pending |
-
-`make signoff` has not yet run in one go from a clean checkout (runs/make_signoff.rst).
-Every open item stands in `signoff/pending` with its figure.
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, eighth pass, e0c1c3a |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, eighth pass, e0c1c3a |
+| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, 56ddc82; signoff/pending |
 
 The RTL was frozen at commit 6ea27f8, with two later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
 check, and edae5fa takes the pop off the descriptor buffers' head gates, for the setup miss
-at those gates. Both are in every build from the fifth pass on.
+at those gates. Both are in every build from the fifth pass on. The passes of the top and
+their figures are in runs/runs.rst and runs/top_route.rst.
+
 
 ![mgr_bank routed](runs/mgr_bank_routed.png)
 
