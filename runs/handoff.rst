@@ -169,3 +169,74 @@ Hold agrees everywhere and setup within 0.6 ps, except in shift mode at SS, wher
 read-back's worst (``ring_out_data[2]``) is 18.6 ps below sign-off's; that difference was
 not traced. The arc from ``core_clk`` to ``desc0_valid`` in the top's Liberty reads 726.2
 ps at slow, 550.9 ps at typical and 450.0 ps at fast.
+
+Eighth pass hand-off
+--------------------
+
+``make handoff`` on main at ``ced9626`` (post-route stages of ``e0c1c3a``; the bank of
+``56ddc82``, ``SIGNOFF PASS``) wrote 18 views of both levels from a clean tree, and
+``make handoff-readback HANDOFF_THREADS=4`` read every one back in 10 minutes::
+
+    commit ced9626fc23952f9d431cae93504150b36c1f6e2 (ced9626, branch main)
+    mgr_top gds 168,461,076 bytes, lef 160,048, liberty slow / typical / fast 636,595 / 635,026 / 634,765
+    mgr_top netlist 9,342,791, spef 122,121,783, sdc func 3,950, shift 2,326
+    pass  hand-off read-back, 18 views of mgr_bank, mgr_top
+
+The top's stream holds 253 cells with ``mgr_top`` as the only top cell, 689.742 x 416.340 um,
+and the memories' four cells empty. OpenROAD read its LEF and Liberty and placed it in the test
+design (649 inputs, 275 outputs); the arc from ``core_clk`` to ``desc0_valid`` reads 1,016.1 ps
+at slow, 769.2 ps at typical and 628.4 ps at fast. OpenSTA timed the netlist, SPEF and SDC of
+each mode and corner against the eighth pass's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - func
+     - slow
+     - -5.6
+     - -5.0
+     - 0.0
+     - +0.2
+   * - func
+     - typical
+     - +147.8
+     - +148.0
+     - +5.6
+     - +5.7
+   * - func
+     - fast
+     - +217.1
+     - +217.1
+     - -13.6
+     - -13.5
+   * - shift
+     - slow
+     - +5,304.0
+     - +5,318.8
+     - +28.3
+     - +0.2
+   * - shift
+     - typical
+     - +5,451.9
+     - +5,459.8
+     - +18.2
+     - +5.7
+   * - shift
+     - fast
+     - +5,541.9
+     - +5,549.2
+     - -1.9
+     - -13.5
+
+Functional mode agrees within 0.6 ps. In shift mode the sign-off run's hold figures equal its
+functional ones, as for the bank above, while the read-back times the shift SDC as written and
+finds its worst on the ring port's shift hops (and -1.9 ps at FF on ``link_pin[13]``); setup in
+shift mode reads up to 14.8 ps below sign-off's on the ring outputs. Those differences were not
+traced. The bank's read-back in the same run matched its sign-off figures in functional mode
+(setup +33.9 ps at SS, hold +3.2 ps at FF).
