@@ -97,11 +97,6 @@ $(TOP_WORK)/vt2.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $
 		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl $(TOP_SCRIPTS)/top_skew.tcl top-always
 	$(call top-hash,round 2)
 
-# The third repair round reads the second round's final database and routes only the nets it touches.
-$(TOP_WORK)/eco3.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco3.tcl $(TOP_SCRIPTS)/top_balance.tcl \
-		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
-	$(call top-hash,$(TOP_ROUTE_THREADS) round 3)
-
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
@@ -163,17 +158,7 @@ $(TOP_WORK)/6_vt2.odb: $(TOP_WORK)/vt2.hash $(TOP_WORK)/6_eco2.odb
 	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco2 TOP_VT_STAGE=6_vt2 TOP_VT_SKEW=1 \
 	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt.tcl \
 	  > $(TOP_WORK)/logs/6_vt2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt2.log; exit 1; }
-# third round: hold requirements that sign-off and the flat check see beyond the session, ring_clk's
-# late banks, slew and setup; only the touched nets are routed again (flow/scripts/top_eco3.tcl)
-$(TOP_WORK)/6_eco3.odb: $(TOP_WORK)/eco3.hash $(TOP_WORK)/6_vt2.odb
-	@echo openroad top_extract.tcl top_eco3.tcl, third round
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt2 openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt2_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_vt2_extract.log; exit 1; }
-	@$(TOP_OPENROAD_ENV) TOP_ECO_SOURCE=6_vt2 TOP_ECO_STAGE=6_eco3 \
-	  openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco3.tcl \
-	  > $(TOP_WORK)/logs/6_eco3.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco3.log; exit 1; }
-$(eval $(call top-stage,6_final,finish,6_eco3,top_finish.tcl,$(TOP_THREADS)))
+$(eval $(call top-stage,6_final,finish,6_vt2,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
@@ -204,7 +189,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-eco2 top-vt2 top-eco3 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-eco2 top-vt2 top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -218,7 +203,6 @@ top-eco: $(TOP_WORK)/6_eco.odb
 top-vt: $(TOP_WORK)/6_vt.odb
 top-eco2: $(TOP_WORK)/6_eco2.odb
 top-vt2: $(TOP_WORK)/6_vt2.odb
-top-eco3: $(TOP_WORK)/6_eco3.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 
 # top views
