@@ -129,6 +129,12 @@ and the own checks beside them. It is not a single ``make signoff``, but its tim
    * - eighth pass: sign-off run without DRC (``-j 6``), with the own checks beside it
      - 32 min
      - 18.3 GB
+   * - ninth pass (taken out of the flow): third repair round of ``3399d09`` (extraction, ring swaps, repair, touched-net route stopped after 47 min, every net routed again in 63 min)
+     - 2 h 02 min
+     - 25.8 GB
+   * - ninth pass: finishing, stream, views; sign-off run without DRC (``-j 6``), with the own checks beside it
+     - 8 min; 29 min
+     - 
 
 With the second repair round and its threshold stage, a whole run takes about 2 h more than the
 fifth pass's rows: about 8 h 30 min on this machine with DRC.

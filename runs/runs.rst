@@ -375,6 +375,16 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0 markers; DRC passes
      - 
      - ``top_route.rst``
+   * - top
+     - ninth pass (``3399d09``: a third repair round on the eighth pass's final database; taken out of the flow in ``df5c908``)
+     - final database, sign-off in parts without DRC, own checks
+     - -78.6 (sign-off)
+     - -2,695 (sign-off)
+     - -27.9 (sign-off, FF), -8.8 (SS), -0.5 (TT); -28.0 flat (FF)
+     - 0
+     - 0 markers; DRC not run
+     - 
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

@@ -28,7 +28,10 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
   (written by the first whole run that passes). The own checks pass except flat timing (setup
   -31.1 ps, hold -8.9 ps at SS and -9.3 ps at FF) and the clock levels of `ring_clk` (55.3 ps
   against 50; `core_clk` passes at 43.4 ps). runs/top_route.rst, "Eighth pass", gives the
-  run, its causes and the next step for each item.
+  run, its causes and the next step for each item. A third repair round (ninth pass, `3399d09`)
+  passed both clock-level checks and left one slew pin, but its hold buffers on the
+  `link_state` inputs took setup to -78.6 ps, and it was taken out of the flow (`df5c908`;
+  runs/top_route.rst, "Ninth pass").
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
