@@ -97,6 +97,15 @@ $(TOP_WORK)/vt2.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $
 		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl $(TOP_SCRIPTS)/top_skew.tcl top-always
 	$(call top-hash,round 2)
 
+# The clock repeaters read the second round's final database and route only the nets that they change.
+$(TOP_WORK)/rep.hash: $(TOP_SCRIPTS)/top_rep.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl top-always
+	$(call top-hash,$(TOP_ROUTE_THREADS))
+
+# The third threshold round reads the repeaters' database and its extraction; it moves no cell.
+$(TOP_WORK)/vt3.hash: $(TOP_SCRIPTS)/top_vt3.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_skew.tcl $(TOP_SCRIPTS)/top_balance.tcl \
+		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
+	$(call top-hash,round 3)
+
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
 
@@ -158,7 +167,29 @@ $(TOP_WORK)/6_vt2.odb: $(TOP_WORK)/vt2.hash $(TOP_WORK)/6_eco2.odb
 	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco2 TOP_VT_STAGE=6_vt2 TOP_VT_SKEW=1 \
 	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt.tcl \
 	  > $(TOP_WORK)/logs/6_vt2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt2.log; exit 1; }
-$(eval $(call top-stage,6_final,finish,6_vt2,top_finish.tcl,$(TOP_THREADS)))
+# second round's extraction, which the repeaters read
+$(TOP_WORK)/6_vt2.spef: $(TOP_WORK)/vt2.hash $(TOP_WORK)/6_vt2.odb
+	@echo openroad top_extract.tcl, 6_vt2
+	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt2 openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt2_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/6_vt2_extract.log; exit 1; }
+# clock repeaters on the long branches of the register trees (flow/scripts/top_rep.tcl), then the
+# repeaters' database extracted in a session of its own
+$(TOP_WORK)/6_rep.odb: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_vt2.odb $(TOP_WORK)/6_vt2.spef
+	@echo openroad top_rep.tcl
+	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_rep.tcl \
+	  > $(TOP_WORK)/logs/6_rep.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_rep.log; exit 1; }
+$(TOP_WORK)/6_rep.spef: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_rep.odb
+	@echo openroad top_extract.tcl, 6_rep
+	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_rep openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_rep_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/6_rep_extract.log; exit 1; }
+$(TOP_WORK)/6_vt3.odb: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_rep.odb $(TOP_WORK)/6_rep.spef
+	@echo openroad top_vt3.tcl, third round
+	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_rep TOP_VT_STAGE=6_vt3 TOP_VT_SKEW=1 \
+	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
+	  > $(TOP_WORK)/logs/6_vt3.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt3.log; exit 1; }
+$(eval $(call top-stage,6_final,finish,6_vt3,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
@@ -189,7 +220,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-eco2 top-vt2 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-eco2 top-vt2 top-rep top-vt3 top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -203,6 +234,8 @@ top-eco: $(TOP_WORK)/6_eco.odb
 top-vt: $(TOP_WORK)/6_vt.odb
 top-eco2: $(TOP_WORK)/6_eco2.odb
 top-vt2: $(TOP_WORK)/6_vt2.odb
+top-rep: $(TOP_WORK)/6_rep.odb
+top-vt3: $(TOP_WORK)/6_vt3.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 
 # top views
