@@ -106,11 +106,11 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 705.8 to 775.8 ps (mean 739.6 ps); bank registers: banks 0, 1, 4 and 5 at means of 763.5 to 771.0 ps, banks 2, 3, 6 and 7 at 729.5 to 732.5 ps
-     - clock-level check (``make check-clock-levels``) on the final netlists of the eighth pass, ``e0c1c3a``
+     - top registers 703.4 to 784.5 ps (mean 736.9 ps); bank registers: banks 0, 1, 4 and 5 at means of 754.0 to 763.0 ps, banks 2, 3, 6 and 7 at 716.2 to 720.6 ps
+     - clock-level check (``make check-clock-levels``) on the final netlists of the tenth pass, ``39d7d85``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
-     - top registers 535.2 to 568.2 ps (mean 549.8 ps); bank means 555.3 to 589.3 ps
+     - top registers 531.5 to 564.7 ps (mean 549.1 ps); bank means 532.4 to 571.5 ps
      - as above
    * - ``core_clk`` / ``ring_clk`` inside the bank
      - 
@@ -118,9 +118,9 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - bank views of ``56ddc82``
 
 The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
-Clocking). In the eighth pass the banks were re-aimed onto the top registers' mean: the four
-banks that lost a chain cell came out 7 to 10 ps before it, the four that got faster
-thresholds alone 24 to 31 ps after it.
+Clocking). In the eighth pass the banks were re-aimed onto the top registers' mean; the tenth
+pass's reroute of every net moved their taps again, and banks 2, 3, 6 and 7 now lie 16 to 21 ps
+before the top registers' mean, banks 0, 1, 4 and 5 17 to 26 ps after it.
 
 Resets
 ------
@@ -321,14 +321,14 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Flat timing of the eighth pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
-netlists of ``e0c1c3a``, both netlists with every bank's SPEF) gives the worst slack of each
+Flat timing of the tenth pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
+netlists of ``39d7d85``, both netlists with every bank's SPEF) gives the worst slack of each
 bank's boundary paths over its groups (from the top, to the top, from other banks), with the
 group in parentheses. The bank netlist is the same at all eight placements, so the differences
-come from the top's wires and the clock arrival at each bank. In the eighth pass's second
-repair round every bank was moved about 12 to 34 ps earlier at SS onto the top registers' mean
-(``runs/top_route.rst``), which gives setup to the top and hold from the top about that much,
-and takes it from hold to the top and setup from the top.
+come from the top's wires and the clock arrival at each bank. The tenth pass's reroute left
+banks 2, 3, 6 and 7 about 33 to 47 ps earlier at SS than banks 0, 1, 4 and 5 on ``core_clk``
+(``runs/top_route.rst``), which gives setup to the top and hold from the top at those four
+banks, and takes it from hold to the top.
 
 .. list-table::
    :header-rows: 1
@@ -341,171 +341,171 @@ and takes it from hold to the top and setup from the top.
    * - ``u_bank0``
      - func
      - slow
-     - +138.6 (from top)
-     - +75.4 (from top)
+     - +138.5 (from top)
+     - +91.9 (to top)
    * - ``u_bank0``
      - func
      - fast
-     - +296.2 (from top)
-     - +0.9 (from top)
+     - +296.8 (from top)
+     - +13.4 (from top)
    * - ``u_bank0``
      - shift
      - slow
-     - +5360.4 (from top)
-     - +75.4 (from top)
+     - +5381.5 (from top)
+     - +91.9 (to top)
    * - ``u_bank0``
      - shift
      - fast
-     - +5550.9 (from top)
-     - +0.9 (from top)
+     - +5576.9 (from top)
+     - +13.4 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - +113.9 (from top)
-     - +52.3 (to top)
+     - +108.0 (from top)
+     - +31.5 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +270.0 (from top)
-     - -1.3 (from top)
+     - +265.8 (from top)
+     - +9.7 (from top)
    * - ``u_bank1``
      - shift
      - slow
-     - +5551.2 (from top)
-     - +52.3 (to top)
+     - +5542.5 (from top)
+     - +31.5 (to top)
    * - ``u_bank1``
      - shift
      - fast
-     - +5700.8 (from top)
-     - -1.3 (from top)
+     - +5694.7 (from top)
+     - +9.7 (from top)
    * - ``u_bank2``
      - func
      - slow
-     - -31.1 (from top)
-     - -8.9 (to top)
+     - +50.8 (from top)
+     - -10.1 (to top)
    * - ``u_bank2``
      - func
      - fast
-     - +170.8 (from top)
-     - -3.2 (to top)
+     - +232.6 (from top)
+     - -6.1 (to top)
    * - ``u_bank2``
      - shift
      - slow
-     - +5406.2 (from top)
-     - -8.9 (to top)
+     - +5485.3 (from top)
+     - -10.1 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5601.6 (from top)
-     - -3.2 (to top)
+     - +5661.4 (from top)
+     - -6.1 (to top)
    * - ``u_bank3``
      - func
      - slow
-     - -13.3 (from top)
-     - +2.2 (to top)
+     - +36.9 (from top)
+     - +12.6 (to top)
    * - ``u_bank3``
      - func
      - fast
-     - +268.8 (from top)
-     - -9.3 (to top)
+     - +271.0 (from top)
+     - -2.2 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5548.8 (from top)
-     - +2.2 (to top)
+     - +5549.4 (from top)
+     - +12.6 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5699.7 (from top)
-     - -9.3 (to top)
+     - +5699.8 (from top)
+     - -2.2 (to top)
    * - ``u_bank4``
      - func
      - slow
-     - +34.0 (from top)
-     - +40.4 (to top)
+     - +64.6 (from top)
+     - +19.8 (to top)
    * - ``u_bank4``
      - func
      - fast
-     - +213.6 (from top)
-     - -0.7 (from top)
+     - +241.7 (from top)
+     - +7.9 (from top)
    * - ``u_bank4``
      - shift
      - slow
-     - +5374.1 (from top)
-     - +40.4 (to top)
+     - +5372.6 (from top)
+     - +19.8 (to top)
    * - ``u_bank4``
      - shift
      - fast
-     - +5569.0 (from top)
-     - -0.7 (from top)
+     - +5572.2 (from top)
+     - +7.9 (from top)
    * - ``u_bank5``
      - func
      - slow
-     - +128.7 (from top)
-     - +49.3 (to top)
+     - +103.9 (from top)
+     - +34.8 (to top)
    * - ``u_bank5``
      - func
      - fast
-     - +291.9 (from top)
-     - +1.0 (from top)
+     - +271.0 (from top)
+     - +5.2 (from top)
    * - ``u_bank5``
      - shift
      - slow
-     - +5566.0 (from top)
-     - +49.3 (to top)
+     - +5538.4 (from top)
+     - +34.8 (to top)
    * - ``u_bank5``
      - shift
      - fast
-     - +5722.8 (from top)
-     - +1.0 (from top)
+     - +5699.8 (from top)
+     - +5.2 (from top)
    * - ``u_bank6``
      - func
      - slow
-     - -4.3 (from top)
-     - -8.7 (to top)
+     - +28.3 (from top)
+     - -9.4 (to top)
    * - ``u_bank6``
      - func
      - fast
-     - +168.9 (from top)
-     - -2.0 (to top)
+     - +209.7 (from top)
+     - -3.0 (to top)
    * - ``u_bank6``
      - shift
      - slow
-     - +5433.0 (from top)
-     - -8.7 (to top)
+     - +5462.8 (from top)
+     - -9.4 (to top)
    * - ``u_bank6``
      - shift
      - fast
-     - +5599.7 (from top)
-     - -2.0 (to top)
+     - +5638.6 (from top)
+     - -3.0 (to top)
    * - ``u_bank7``
      - func
      - slow
-     - +8.7 (from top)
-     - +1.7 (to top)
+     - +25.5 (from top)
+     - +12.2 (to top)
    * - ``u_bank7``
      - func
      - fast
-     - +221.7 (from top)
-     - -7.7 (to top)
+     - +237.3 (from top)
+     - -6.8 (to top)
    * - ``u_bank7``
      - shift
      - slow
-     - +5338.7 (to top)
-     - +1.7 (to top)
+     - +5336.9 (to top)
+     - +12.2 (to top)
    * - ``u_bank7``
      - shift
      - fast
-     - +5588.4 (to top)
-     - -7.7 (to top)
+     - +5588.9 (to top)
+     - -6.8 (to top)
 
-Setup from the top misses at SS at banks 2 and 6 (the scan inputs' hops into the banks' first
-scan flops in functional mode, ``scan_in[2]`` to bank 2 at -31.1 ps) and at bank 3 (the request
-crossbar's target into ``arrival_mgid``, -13.3 ps); hold to the top misses at banks 2, 3, 6 and
-7 (their descriptor outputs into the response crossbar, -9.3 ps at worst), and hold from the
-top at banks 1 and 4 at FF (the reset distribution into ``ring_reset``, -1.3 and -0.7 ps). The
-budgets above therefore do not yet hold at every placement; the causes and next steps are in
-``runs/top_route.rst`` (eighth pass).
+Setup passes at every placement (the scan inputs' hops into the banks' first scan flops in
+functional mode are the closest, +28.3 ps at bank 6). Hold to the top misses at banks 2, 3, 6
+and 7: their descriptor outputs into the response crossbar, -10.1 ps at SS at bank 2
+(``cpy_vcrc[14]`` into ``gen_buffer[2]``'s ``entry[40]``), -9.4 ps at SS at bank 6, and
+-6.8, -6.1, -3.0 and -2.2 ps at FF at banks 7, 2, 6 and 3. The budgets above therefore do not
+yet hold at every placement; the causes and next steps are in ``runs/top_route.rst`` (tenth
+pass).
 
 Latency by bank
 ---------------
@@ -522,7 +522,7 @@ bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycl
    * - ``u_bank0`` to ``u_bank7``
      - 12 each
 
-Run: the bench of the top's sign-off run of the eighth pass (commit ``e0c1c3a``, figures
+Run: the bench of the top's sign-off run of the tenth pass (commit ``39d7d85``, figures
 ``first_copy_latency_bank0`` to ``_bank7``, ``make check-latency``), as of the run of commit
 ``c8cb514`` before it.
 
@@ -651,8 +651,8 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
-(``SIGNOFF PASS``); the figures of the top are from its eighth pass (post-route stages of
-``e0c1c3a``, ``runs/top_route.rst``). Release 1.0's views carry the older figures of that
+(``SIGNOFF PASS``); the figures of the top are from its tenth pass (post-route stages of
+``e0c1c3a`` and ``39d7d85``, ``runs/top_route.rst``). Release 1.0's views carry the older figures of that
 record's fourth pass.
 
 .. list-table::
@@ -663,16 +663,16 @@ record's fourth pass.
      - state
    * - top
      - slack
-     - setup -5.0 ps at SS (8 endpoints, inside the response crossbar); hold -13.5 ps at FF (55 endpoints, the ``link_state`` inputs); SS and TT hold pass; from the bank's views
+     - setup -2.3 ps at SS (6 endpoints, ``req0_valid`` into a request slot's clock gate); hold -1.6 ps at SS (6 endpoints, request lane 1 into the request crossbar) and -0.8 ps at FF (2 endpoints, bank 7 into the response crossbar); TT hold passes; from the bank's views
    * - top
      - electrical
-     - 5 pins over the 320 ps slew limit at SS (worst 366.3 ps), 2 at TT, 1 at FF
+     - 4 pins over the 320 ps slew limit at SS (worst 365.4 ps), 3 at TT, 1 at FF
    * - top
      - flat timing
-     - setup -31.1 ps at SS (``scan_in[2]`` into bank 2), hold -8.9 ps at SS and -9.3 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
+     - setup -2.9 ps at SS (``req0_valid`` into a request slot's clock gate), hold -10.1 ps at SS and -6.8 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
    * - top
      - clock levels
-     - ``ring_clk`` 55.3 ps against 50 ps at SS; ``core_clk`` passes (43.4 ps)
+     - ``core_clk`` 65.3 ps against 50 ps at SS (the reset distribution into bank 3); ``ring_clk`` passes (43.2 ps)
    * - top
      - record
      - the top has no passing run, and ``make signoff`` has not run in one go

@@ -135,9 +135,16 @@ and the own checks beside them. It is not a single ``make signoff``, but its tim
    * - ninth pass: finishing, stream, views; sign-off run without DRC (``-j 6``), with the own checks beside it
      - 8 min; 29 min
      - 
+   * - tenth pass: clock repeater and slew buffers of ``39d7d85``, every net routed again (a touched-net route stopped after 40 min on DRT-1231)
+     - 1 h 14 min
+     - 25.1 GB
+   * - tenth pass: extraction, third threshold stage, finishing, stream, views; sign-off run without DRC (``-j 6``), with the own checks beside it
+     - 2 + 21 + 9 min; 28 min
+     - 
 
 With the second repair round and its threshold stage, a whole run takes about 2 h more than the
-fifth pass's rows: about 8 h 30 min on this machine with DRC.
+fifth pass's rows: about 8 h 30 min on this machine with DRC. The tenth pass's two stages add
+about 1 h 40 min more (about 10 h 10 min with DRC).
 
 Bank, top stages and sign-off without DRC add up to about 5 h 15 min on this machine, with
 DRC (about 1 h 15 min) on top; the stages ran one after another but for the sign-off parts and the checks, so

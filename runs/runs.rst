@@ -385,6 +385,16 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - 0 markers; DRC not run
      - 
      - ``top_route.rst``
+   * - top
+     - tenth pass (``39d7d85``: a clock repeater and slew buffers on the eighth pass's ``6_vt2``, every net routed again, a third threshold round)
+     - final database, sign-off in parts, DRC alone, own checks
+     - -2.3 (sign-off)
+     - -7 (sign-off)
+     - -1.6 (sign-off, SS), -0.8 (FF); -10.1 flat (SS), -6.8 (FF)
+     - 0
+     - 0 markers; DRC not finished
+     - 
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

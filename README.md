@@ -12,7 +12,7 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the eighth pass (`e0c1c3a`, `make top-layout-picture`): the eight banks as
+The routed top of the tenth pass (`39d7d85`, `make top-layout-picture`): the eight banks as
 outlines above and below the spine's cells and wiring, and the pins on the west, east and
 north edges; the supply nets and the M8 and M9 straps are hidden.
 
@@ -21,17 +21,17 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
 - `mgr_bank`: `SIGNOFF PASS` (build of `56ddc82` by `make signoff-bank` from an empty folder;
   setup +33.9 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
   runs/signoff.csv).
-- `mgr_top`: not signed off. Its eighth pass (post-route stages of `e0c1c3a` on the fifth pass's
-  routed database, sign-off in parts and DRC alone) passes every check of the sign-off command
-  but three: `slack` (setup -5.0 ps at SS on 8 endpoints, hold -13.5 ps at FF on 55 `link_state`
-  inputs), `electrical` (5 pins over the 320 ps slew limit at SS, worst 366.3 ps) and `record`
-  (written by the first whole run that passes). The own checks pass except flat timing (setup
-  -31.1 ps, hold -8.9 ps at SS and -9.3 ps at FF) and the clock levels of `ring_clk` (55.3 ps
-  against 50; `core_clk` passes at 43.4 ps). runs/top_route.rst, "Eighth pass", gives the
-  run, its causes and the next step for each item. A third repair round (ninth pass, `3399d09`)
-  passed both clock-level checks and left one slew pin, but its hold buffers on the
-  `link_state` inputs took setup to -78.6 ps, and it was taken out of the flow (`df5c908`;
-  runs/top_route.rst, "Ninth pass").
+- `mgr_top`: not signed off. Its tenth pass (post-route stages of `e0c1c3a` on the fifth pass's
+  routed database, then the clock repeater and the third threshold round of `39d7d85`;
+  sign-off in parts, DRC alone) passes every check of the sign-off command but three: `slack`
+  (setup -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
+  `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps) and `record` (written
+  by the first whole run that passes). The own checks pass except flat timing (setup -2.9 ps,
+  hold -10.1 ps at SS and -6.8 ps at FF) and the clock levels of `core_clk` (65.3 ps against
+  50; `ring_clk` passes at 43.2 ps). The eighth pass read setup -5.0 ps, hold -13.5 ps at FF on
+  the `link_state` inputs, 5 slew pins, flat setup -31.1 ps and `ring_clk` levels 55.3 ps.
+  runs/top_route.rst, "Tenth pass", gives the run, its causes and the next step for each item;
+  the ninth pass (`3399d09`) was taken out of the flow (`df5c908`).
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -62,14 +62,14 @@ The hand-off views are written by `make handoff` from the build and read back by
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
 through the fakeram macros rests on their typical-only model and is an estimate. The top's
-figures are the eighth pass's unless said otherwise.
+figures are the tenth pass's unless said otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, eighth pass, e0c1c3a |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, tenth pass, 39d7d85 |
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
-| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI and in the top's sign-off run, eighth pass |
+| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI and in the top's sign-off run, tenth pass |
 | mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), in each of two draws | `signoff --only lock,design,bench,mutants`, default and `--seed 2`, 9664d7b (doc/verification.rst) |
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
 | bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
@@ -77,21 +77,21 @@ figures are the eighth pass's unless said otherwise.
 | bank setup and hold, routed | not negative in every mode and corner | +33.9 ps at SS, +3.2 ps at FF | bank sign-off run, f5ced3e and 56ddc82, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -5.0 ps at SS (8 endpoints); hold -13.5 ps at FF (55 endpoints, `link_state` inputs), passes at SS and TT; the seventh pass: -16.4 ps, -15.9 ps at SS, -13.0 ps at FF | top sign-off run in parts, eighth pass, e0c1c3a (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -31.1 ps at SS, hold -8.9 ps at SS and -9.3 ps at FF (the seventh pass: -42.7, -15.7, -4.2 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, eighth pass, e0c1c3a; open |
-| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 43.4 ps (pass; was 69.3), ring_clk 55.3 ps (fail; was 34.1) | `scripts/flat_timing.py --clock-levels`, eighth pass, e0c1c3a; open |
-| top port-register skew and clock slew | at most 47 ps; at most 60 ps | pass (clocks check, every mode and corner) | top sign-off run in parts, eighth pass, e0c1c3a |
-| top slew, routed | at most 320 ps at SS | 5 pins over at SS, worst 366.3 ps (`_50224_/Y`); 2 at TT, 1 at FF (the seventh pass: 25, worst 491.8 ps) | top sign-off run in parts, eighth pass, e0c1c3a; open |
-| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker on 580 windows) | `signoff --only drc` on the final database, eighth pass, e0c1c3a |
-| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, eighth pass, e0c1c3a |
+| top setup and hold, routed | not negative in every mode and corner | setup -2.3 ps at SS (6 endpoints, `req0_valid` to a request slot's gate); hold -1.6 ps at SS (6), -0.8 ps at FF (2), passes at TT; the `link_state` inputs pass (the eighth pass: -5.0 ps, hold -13.5 ps at FF on them) | top sign-off run in parts, tenth pass, 39d7d85 (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -2.9 ps at SS, hold -10.1 ps at SS and -6.8 ps at FF (the eighth pass: -31.1, -8.9, -9.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, tenth pass, 39d7d85; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 65.3 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
+| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 32.8 ps at SS; pass (clocks check, every mode and corner) | top sign-off run in parts, tenth pass, 39d7d85 |
+| top slew, routed | at most 320 ps at SS | 4 pins over at SS, worst 365.4 ps (`wire25872/A`); 3 at TT, 1 at FF (the eighth pass: 5, worst 366.3 ps) | top sign-off run in parts, tenth pass, 39d7d85; open |
+| top routing and DRC | no marker | router 0 markers (tenth pass); DRC of the tenth pass not finished when this table was written; the eighth pass passed (no judged marker on 580 windows) | `signoff --only drc` on the final database, 39d7d85 and e0c1c3a |
+| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, tenth pass, 39d7d85 |
 | top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
 | equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 8.1% (5,497 of 67,756 cells), both routed | scripts/check_slvt.tcl on the final databases, eighth pass, e0c1c3a |
+| SLVT share | at most 25% at each level | bank 9.7%, top 8.3% (5,621 of 67,799 cells), both routed | scripts/check_slvt.tcl on the final databases, tenth pass, 39d7d85 |
 | channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, eighth pass, e0c1c3a |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, eighth pass, e0c1c3a |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, tenth pass, 39d7d85 |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, tenth pass, 39d7d85 |
 | everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, 56ddc82; signoff/pending |
 
 The RTL was frozen at commit 6ea27f8, with two later changes, each named by the report that
