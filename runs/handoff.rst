@@ -170,6 +170,75 @@ read-back's worst (``ring_out_data[2]``) is 18.6 ps below sign-off's; that diffe
 not traced. The arc from ``core_clk`` to ``desc0_valid`` in the top's Liberty reads 726.2
 ps at slow, 550.9 ps at typical and 450.0 ps at fast.
 
+Tenth pass hand-off
+-------------------
+
+``make handoff`` on main at ``39d7d85`` (post-route stages of ``e0c1c3a`` and ``39d7d85``; the
+bank of ``56ddc82``, ``SIGNOFF PASS``) wrote 18 views of both levels from a clean tree after the
+tenth pass's sign-off run, and ``make handoff-readback HANDOFF_THREADS=4`` read every one back::
+
+    commit 39d7d854fb5f372cd8e613e4aac42f41643085fb (39d7d85, branch main)
+    mgr_top gds 168,665,142 bytes, lef 160,048, liberty slow / typical / fast 636,615 / 635,026 / 634,763
+    mgr_top netlist 9,348,140, spef 122,344,685, sdc func 3,950, shift 2,326
+    pass  hand-off read-back, 18 views of mgr_bank, mgr_top
+
+The top's stream holds 256 cells with ``mgr_top`` as the only top cell, 689.742 x 416.340 um,
+and the memories' four cells empty. The arc from ``core_clk`` to ``desc0_valid`` of the test
+placement reads 1,011.1 ps at slow, 765.5 ps at typical and 625.1 ps at fast. OpenSTA timed the
+netlist, SPEF and SDC of each mode and corner against the tenth pass's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - func
+     - slow
+     - -1.9
+     - -2.3
+     - -1.5
+     - -1.6
+   * - func
+     - typical
+     - +140.4
+     - +140.5
+     - +1.5
+     - +1.4
+   * - func
+     - fast
+     - +212.5
+     - +212.4
+     - -1.1
+     - -0.8
+   * - shift
+     - slow
+     - +5,298.0
+     - +5,314.2
+     - +22.0
+     - -1.6
+   * - shift
+     - typical
+     - +5,458.8
+     - +5,469.9
+     - +17.1
+     - +1.4
+   * - shift
+     - fast
+     - +5,554.6
+     - +5,563.6
+     - +6.9
+     - -0.8
+
+Functional mode agrees within 0.4 ps, though the worst setup at SS lies on different endpoints:
+``gen_buffer[1]``'s ``head_descriptor[85]`` in the read-back (-1.9 ps), ``req0_valid`` into a
+request slot's gate at sign-off (-2.3 ps); the difference was not traced. Shift mode
+differs as in the eighth pass (sign-off's hold figures there equal its functional ones); not
+traced. The bank's read-back matched its sign-off figures in functional mode.
+
 Eighth pass hand-off
 --------------------
 
