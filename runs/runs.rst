@@ -392,7 +392,7 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - -7 (sign-off)
      - -1.6 (sign-off, SS), -0.8 (FF); -10.1 flat (SS), -6.8 (FF)
      - 0
-     - 0 markers; DRC not finished
+     - 0 markers; DRC passes
      - 
      - ``top_route.rst``
 

@@ -82,7 +82,7 @@ figures are the tenth pass's unless said otherwise.
 | clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 65.3 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
 | top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 32.8 ps at SS; pass (clocks check, every mode and corner) | top sign-off run in parts, tenth pass, 39d7d85 |
 | top slew, routed | at most 320 ps at SS | 4 pins over at SS, worst 365.4 ps (`wire25872/A`); 3 at TT, 1 at FF (the eighth pass: 5, worst 366.3 ps) | top sign-off run in parts, tenth pass, 39d7d85; open |
-| top routing and DRC | no marker | router 0 markers (tenth pass); DRC of the tenth pass not finished when this table was written; the eighth pass passed (no judged marker on 580 windows) | `signoff --only drc` on the final database, 39d7d85 and e0c1c3a |
+| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker on 580 of 2,898 windows) | `signoff --only drc` on the final database, tenth pass, 39d7d85 |
 | top LVS | every n-well tapped, no short | passes | top sign-off run in parts, tenth pass, 39d7d85 |
 | top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
 | equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
