@@ -106,7 +106,7 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 703.4 to 784.5 ps (mean 736.9 ps); bank registers: banks 0, 1, 4 and 5 at means of 754.0 to 763.0 ps, banks 2, 3, 6 and 7 at 716.2 to 720.6 ps
+     - top registers 703.4 to 784.5 ps (mean 736.9 ps); bank registers: banks 0, 1, 4 and 5 at means of 741.0 to 742.9 ps, banks 2, 3, 6 and 7 at 716.2 to 720.6 ps
      - clock-level check (``make check-clock-levels``) on the final netlists of the tenth pass, ``39d7d85``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
@@ -119,8 +119,9 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
 
 The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
 Clocking). In the eighth pass the banks were re-aimed onto the top registers' mean; the tenth
-pass's reroute of every net moved their taps again, and banks 2, 3, 6 and 7 now lie 16 to 21 ps
-before the top registers' mean, banks 0, 1, 4 and 5 17 to 26 ps after it.
+pass's reroute of every net moved their taps again, and its threshold round re-aimed the late
+banks: banks 0, 1, 4 and 5 now lie 4 to 6 ps after the top registers' mean, banks 2, 3, 6 and 7
+16 to 21 ps before it.
 
 Resets
 ------
@@ -325,10 +326,10 @@ Flat timing of the tenth pass (``boundary_by_bank.csv`` of ``make check-flat`` o
 netlists of ``39d7d85``, both netlists with every bank's SPEF) gives the worst slack of each
 bank's boundary paths over its groups (from the top, to the top, from other banks), with the
 group in parentheses. The bank netlist is the same at all eight placements, so the differences
-come from the top's wires and the clock arrival at each bank. The tenth pass's reroute left
-banks 2, 3, 6 and 7 about 33 to 47 ps earlier at SS than banks 0, 1, 4 and 5 on ``core_clk``
-(``runs/top_route.rst``), which gives setup to the top and hold from the top at those four
-banks, and takes it from hold to the top.
+come from the top's wires and the clock arrival at each bank. After the tenth pass's reroute and
+its re-aim of the late banks, banks 2, 3, 6 and 7 lie about 20 to 27 ps earlier at SS than banks
+0, 1, 4 and 5 on ``core_clk`` (``runs/top_route.rst``), which gives setup to the top and hold from
+the top at those four banks, and takes it from hold to the top.
 
 .. list-table::
    :header-rows: 1
@@ -341,62 +342,62 @@ banks, and takes it from hold to the top.
    * - ``u_bank0``
      - func
      - slow
-     - +138.5 (from top)
-     - +91.9 (to top)
+     - +133.0 (from top)
+     - +81.5 (to top)
    * - ``u_bank0``
      - func
      - fast
-     - +296.8 (from top)
-     - +13.4 (from top)
+     - +295.2 (from top)
+     - +17.3 (from top)
    * - ``u_bank0``
      - shift
      - slow
      - +5381.5 (from top)
-     - +91.9 (to top)
+     - +81.5 (to top)
    * - ``u_bank0``
      - shift
      - fast
      - +5576.9 (from top)
-     - +13.4 (from top)
+     - +17.3 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - +108.0 (from top)
-     - +31.5 (to top)
+     - +92.5 (from top)
+     - +11.1 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +265.8 (from top)
-     - +9.7 (from top)
+     - +261.1 (from top)
+     - +6.0 (to top)
    * - ``u_bank1``
      - shift
      - slow
-     - +5542.5 (from top)
-     - +31.5 (to top)
+     - +5530.5 (from top)
+     - +11.1 (to top)
    * - ``u_bank1``
      - shift
      - fast
-     - +5694.7 (from top)
-     - +9.7 (from top)
+     - +5690.7 (from top)
+     - +6.0 (to top)
    * - ``u_bank2``
      - func
      - slow
-     - +50.8 (from top)
+     - +55.7 (from top)
      - -10.1 (to top)
    * - ``u_bank2``
      - func
      - fast
-     - +232.6 (from top)
+     - +234.5 (from top)
      - -6.1 (to top)
    * - ``u_bank2``
      - shift
      - slow
-     - +5485.3 (from top)
+     - +5493.7 (from top)
      - -10.1 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5661.4 (from top)
+     - +5664.1 (from top)
      - -6.1 (to top)
    * - ``u_bank3``
      - func
@@ -406,27 +407,27 @@ banks, and takes it from hold to the top.
    * - ``u_bank3``
      - func
      - fast
-     - +271.0 (from top)
+     - +272.9 (from top)
      - -2.2 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5549.4 (from top)
+     - +5557.8 (from top)
      - +12.6 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5699.8 (from top)
+     - +5702.5 (from top)
      - -2.2 (to top)
    * - ``u_bank4``
      - func
      - slow
-     - +64.6 (from top)
+     - +59.0 (from top)
      - +19.8 (to top)
    * - ``u_bank4``
      - func
      - fast
-     - +241.7 (from top)
+     - +240.1 (from top)
      - +7.9 (from top)
    * - ``u_bank4``
      - shift
@@ -441,42 +442,42 @@ banks, and takes it from hold to the top.
    * - ``u_bank5``
      - func
      - slow
-     - +103.9 (from top)
-     - +34.8 (to top)
+     - +93.2 (from top)
+     - +19.3 (to top)
    * - ``u_bank5``
      - func
      - fast
-     - +271.0 (from top)
+     - +267.7 (from top)
      - +5.2 (from top)
    * - ``u_bank5``
      - shift
      - slow
-     - +5538.4 (from top)
-     - +34.8 (to top)
+     - +5531.3 (from top)
+     - +19.3 (to top)
    * - ``u_bank5``
      - shift
      - fast
-     - +5699.8 (from top)
+     - +5697.4 (from top)
      - +5.2 (from top)
    * - ``u_bank6``
      - func
      - slow
-     - +28.3 (from top)
+     - +33.2 (from top)
      - -9.4 (to top)
    * - ``u_bank6``
      - func
      - fast
-     - +209.7 (from top)
+     - +211.6 (from top)
      - -3.0 (to top)
    * - ``u_bank6``
      - shift
      - slow
-     - +5462.8 (from top)
+     - +5471.2 (from top)
      - -9.4 (to top)
    * - ``u_bank6``
      - shift
      - fast
-     - +5638.6 (from top)
+     - +5641.3 (from top)
      - -3.0 (to top)
    * - ``u_bank7``
      - func
@@ -486,7 +487,7 @@ banks, and takes it from hold to the top.
    * - ``u_bank7``
      - func
      - fast
-     - +237.3 (from top)
+     - +239.2 (from top)
      - -6.8 (to top)
    * - ``u_bank7``
      - shift
@@ -499,8 +500,8 @@ banks, and takes it from hold to the top.
      - +5588.9 (to top)
      - -6.8 (to top)
 
-Setup passes at every placement (the scan inputs' hops into the banks' first scan flops in
-functional mode are the closest, +28.3 ps at bank 6). Hold to the top misses at banks 2, 3, 6
+Setup passes at every placement (the closest is the request crossbar's target into bank 7's
+``arrival_mgid``, +25.5 ps at SS). Hold to the top misses at banks 2, 3, 6
 and 7: their descriptor outputs into the response crossbar, -10.1 ps at SS at bank 2
 (``cpy_vcrc[14]`` into ``gen_buffer[2]``'s ``entry[40]``), -9.4 ps at SS at bank 6, and
 -6.8, -6.1, -3.0 and -2.2 ps at FF at banks 7, 2, 6 and 3. The budgets above therefore do not
@@ -669,10 +670,10 @@ record's fourth pass.
      - 4 pins over the 320 ps slew limit at SS (worst 365.4 ps), 3 at TT, 1 at FF
    * - top
      - flat timing
-     - setup -2.9 ps at SS (``req0_valid`` into a request slot's clock gate), hold -10.1 ps at SS and -6.8 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
+     - setup -1.9 ps at SS (``req0_valid`` into a request slot's clock gate), hold -10.1 ps at SS and -6.8 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
    * - top
      - clock levels
-     - ``core_clk`` 65.3 ps against 50 ps at SS (the reset distribution into bank 3); ``ring_clk`` passes (43.2 ps)
+     - ``core_clk`` 64.8 ps against 50 ps at SS (the reset distribution into bank 3); ``ring_clk`` passes (43.2 ps)
    * - top
      - record
      - the top has no passing run, and ``make signoff`` has not run in one go

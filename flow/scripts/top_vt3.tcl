@@ -113,12 +113,24 @@ proc vt3_step {master direction} {
   return $stem$to
 }
 
-# ring_clk bank taps
+# bank taps
 # A bank's registers lie at its clock pin's arrival plus the view's path (late derate). The banks that
-# lie more than offset + tolerance ps after the top's ring registers' mean at SS get faster thresholds on
-# the balance cells of their tap's path (eco_bank_chain, flow/scripts/top_eco_lib.tcl: ring_clk's are
-# all of the balance cell's threshold, since no round has swapped them), one step at a time, until the
-# predicted gain covers the excess.
+# lie more than offset + tolerance ps after the top's registers' mean at SS get faster thresholds on
+# the balance cells of their tap's path, one step at a time, until the predicted gain covers the
+# excess. The chain is eco_bank_chain's (flow/scripts/top_eco_lib.tcl) for each threshold of the
+# balance cell, since the second round's re-aim left core_clk's chains mixed.
+proc vt3_bank_chain {inst clock} {
+  set cell $::balance_cell
+  set stem [string range $cell 0 [expr {[string last _ $cell] - 1}]]
+  set chain {}
+  foreach vt {_R _L _SL} {
+    set ::balance_cell $stem$vt
+    lappend chain {*}[eco_bank_chain $inst $clock]
+  }
+  set ::balance_cell $cell
+  return $chain
+}
+
 proc vt3_reaim_banks {clock bank_view offset tolerance} {
   set insertion [expr {[balance_bank_insertion $bank_view $clock] * $::eco_late_derate}]
   lassign [eco_group_means $clock] keys slow fast sizes
@@ -134,7 +146,7 @@ proc vt3_reaim_banks {clock bank_view offset tolerance} {
     if {![string match mgr_bank* [[$inst getMaster] getName]]} continue
     set arrival [dict get [eco_corner_arrivals [$inst getName]/$clock] slow]
     set excess [expr {$arrival + $insertion - $target}]
-    set chain [eco_bank_chain $inst $clock]
+    set chain [vt3_bank_chain $inst $clock]
     set gained 0.0
     set count 0
     if {$excess > $tolerance} {
@@ -184,8 +196,21 @@ set bank_slow_view [lindex $::env(TOP_SLOW_LIBS) end]
 # the ninth pass the same swaps (banks 0, 1, 4, 5; 10 swaps) took the clock-level pair to 34.5 ps.
 set ring_swaps [vt3_reaim_banks ring_clk $bank_slow_view 15.0 3.0]
 vt3_note $report "ring_clk bank taps: $ring_swaps threshold swaps"
+sta::worst_slack_cmd max
 dict for {pin arrivals} [balance_bank_groups ring_clk] {
   vt3_note $report [format "ring_clk bank tap %s: pin %.1f ps at SS after the swaps" $pin [lindex $arrivals 0]]
+}
+# core_clk's banks: the tenth pass's full reroute left banks 0, 1, 4 and 5 12 to 22 ps after the top's
+# registers at SS and banks 2, 3, 6 and 7 23 to 28 ps before them, and the clock-level check failed at
+# 65.3 ps. A probe of its final database took the late four to within 2.5 ps of the mean with 15
+# swaps, and the worst hold through their outputs from 17.4 to 11.5 ps (bank 1) in the session. The
+# early four would need a slower cell than the balance cell's _R, which a threshold cannot give.
+sta::worst_slack_cmd max
+set core_swaps [vt3_reaim_banks core_clk $bank_slow_view 0.0 3.0]
+vt3_note $report "core_clk bank taps: $core_swaps threshold swaps"
+sta::worst_slack_cmd max
+dict for {pin arrivals} [balance_bank_groups core_clk] {
+  vt3_note $report [format "core_clk bank tap %s: pin %.1f ps at SS after the swaps" $pin [lindex $arrivals 0]]
 }
 
 # the session against sign-off at the input ports

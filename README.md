@@ -26,8 +26,8 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
   sign-off in parts, DRC alone) passes every check of the sign-off command but three: `slack`
   (setup -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
   `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps) and `record` (written
-  by the first whole run that passes). The own checks pass except flat timing (setup -2.9 ps,
-  hold -10.1 ps at SS and -6.8 ps at FF) and the clock levels of `core_clk` (65.3 ps against
+  by the first whole run that passes). The own checks pass except flat timing (setup -1.9 ps,
+  hold -10.1 ps at SS and -6.8 ps at FF) and the clock levels of `core_clk` (64.8 ps against
   50; `ring_clk` passes at 43.2 ps). The eighth pass read setup -5.0 ps, hold -13.5 ps at FF on
   the `link_state` inputs, 5 slew pins, flat setup -31.1 ps and `ring_clk` levels 55.3 ps.
   runs/top_route.rst, "Tenth pass", gives the run, its causes and the next step for each item;
@@ -78,8 +78,8 @@ figures are the tenth pass's unless said otherwise.
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
 | top setup and hold, routed | not negative in every mode and corner | setup -2.3 ps at SS (6 endpoints, `req0_valid` to a request slot's gate); hold -1.6 ps at SS (6), -0.8 ps at FF (2), passes at TT; the `link_state` inputs pass (the eighth pass: -5.0 ps, hold -13.5 ps at FF on them) | top sign-off run in parts, tenth pass, 39d7d85 (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -2.9 ps at SS, hold -10.1 ps at SS and -6.8 ps at FF (the eighth pass: -31.1, -8.9, -9.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, tenth pass, 39d7d85; open |
-| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 65.3 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
+| flat timing across the levels | not negative | setup -1.9 ps at SS, hold -10.1 ps at SS and -6.8 ps at FF (the eighth pass: -31.1, -8.9, -9.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, tenth pass, 39d7d85; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 64.8 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
 | top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 32.8 ps at SS; pass (clocks check, every mode and corner) | top sign-off run in parts, tenth pass, 39d7d85 |
 | top slew, routed | at most 320 ps at SS | 4 pins over at SS, worst 365.4 ps (`wire25872/A`); 3 at TT, 1 at FF (the eighth pass: 5, worst 366.3 ps) | top sign-off run in parts, tenth pass, 39d7d85; open |
 | top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker on 580 of 2,898 windows) | `signoff --only drc` on the final database, tenth pass, 39d7d85 |
