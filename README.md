@@ -22,8 +22,9 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
   setup +33.9 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
   runs/signoff.csv).
 - `mgr_top`: not signed off. Its tenth pass (post-route stages of `e0c1c3a` on the fifth pass's
-  routed database, then the clock repeater and the third threshold round of `39d7d85`;
-  sign-off in parts, DRC alone) passes every check of the sign-off command but three: `slack`
+  routed database, then the clock repeater and the third threshold round of `39d7d85`, the
+  round rerun with `93780e6`'s re-aim of `core_clk`'s late banks; sign-off in parts, DRC alone)
+  passes every check of the sign-off command but three: `slack`
   (setup -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
   `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps) and `record` (written
   by the first whole run that passes). The own checks pass except flat timing (setup -1.9 ps,
