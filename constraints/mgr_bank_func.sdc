@@ -59,7 +59,7 @@ set_output_delay {*}[at_mean_arrival ring_clk] -max [expr {0.4 * $ring_period}] 
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_out[4]}]
 
 # crossings between core_clk and ring_clk
-# Ring to core carries the request toggle and the registered ring reset into synchronizers, and the held
+# Ring to core carries the request toggle and the cold reset flag into synchronizers, and the held
 # command word, which the core reads only while the synchronized toggle qualifies it. One core period bounds
 # the skew between the toggle and the word.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

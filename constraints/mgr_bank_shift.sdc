@@ -43,7 +43,7 @@ set_output_delay {*}[at_mean_arrival ring_clk] -max $port_budget $ring_outputs
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_outputs
 
 # crossings between core_clk and ring_clk
-# Ring to core carries the request toggle and the registered ring reset into synchronizers, and the held
+# Ring to core carries the request toggle and the cold reset flag into synchronizers, and the held
 # command word, which the core reads only while the synchronized toggle qualifies it. The bound is the
 # functional one, since the layout is the same in both modes.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

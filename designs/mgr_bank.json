@@ -73,10 +73,10 @@
       "+test=groups",
       "+test=credit_loop",
       "+test=list_write",
-      "+test=fence",
+      "+test=fence,held_fence",
       "+test=link_down",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,reset_edge",
+      "+test=ring_reset,held_write",
       "+test=write_stream",
       "+test=table_race"
     ],

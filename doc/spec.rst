@@ -280,17 +280,26 @@ synchronizer as the acknowledgement, and the ring node reports busy until it has
 
    * - event
      - core side
-   * - ring reset seen in the core domain
-     - ``seen_toggle`` follows the synchronized toggle, so a command cut by the ring reset is dropped and the toggle's own reset is not taken as a write
-   * - core reset
-     - ``seen_toggle`` holds, so a command taken before the reset is performed once after it
+   * - core or ring reset
+     - ``seen_toggle`` holds, so a command taken before the reset is performed once after it, or during a ring reset alone
+   * - cold reset
+     - ``seen_toggle`` and the ring side's ``request_toggle`` are cleared, so a command taken but not performed is dropped
    * - neither
      - the command is performed, then ``seen_toggle`` follows the toggle
 
 The ring side refuses a command while busy or while the core domain is in reset, so the
-held word never changes under a pending command. The ring reset is seen in the core domain
-before the toggle can change, because the toggle takes its reset one ring edge after the
-bank's ring reset register, which is several core cycles.
+held word never changes under a pending command. A ring reset clears the frame count and
+the refused bit but not ``request_toggle``, so a status frame after it still shows busy for
+an open command.
+
+Neither reset alone can set the toggles at power-up, because each must keep an open
+command. The ring node therefore takes a cold reset when both resets have been seen
+together for 32 ring cycles: a 32-bit shift register fills with ones while both are
+asserted and empties when either is released, so it reaches a known state from any
+power-up contents. Its last stage clears ``request_toggle`` and, through a synchronizer,
+``seen_toggle``, and holds off ``command_valid`` while it lasts. Ring resets of 16 to 19
+cycles inside a core reset stay well under 32, and power-up holds both resets together for
+at least 48 ring cycles, so the cold reset lasts long enough for both toggles to settle.
 
 A write to one of the six lookup memories takes one cycle of them, and the lookup that
 meets it waits in the input buffer. A write to the MLID list is flagged a cycle ahead and

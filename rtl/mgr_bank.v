@@ -56,6 +56,7 @@ reg [127:0] link_up;
 // ring to core command path
 wire request_toggle;
 wire acknowledge_toggle;
+wire cold_reset;
 wire held_fence;
 wire [2:0] held_table;
 wire [7:0] held_row;
@@ -182,13 +183,14 @@ mgr_ring_node u_ring_node (
     .held_table(held_table),
     .held_row(held_row),
     .held_data(held_data),
+    .cold_reset(cold_reset),
     .acknowledge_toggle(acknowledge_toggle)
 );
 
 mgr_command_cross u_command_cross (
     .core_clk(core_clk),
     .core_reset(core_reset),
-    .ring_reset(ring_reset),
+    .cold_reset(cold_reset),
     .request_toggle(request_toggle),
     .held_fence(held_fence),
     .held_table(held_table),
@@ -414,5 +416,13 @@ mgr_bank_header u_header (
     .cpy_drop(cpy_drop),
     .cpy_count(cpy_count)
 );
+
+// port rule
+// checked at the falling edge, so every register has been written once since time zero
+always @(negedge core_clk) begin
+    if (!cpy_valid) begin
+        assert (!cpy_last && !cpy_drop);
+    end
+end
 
 endmodule

@@ -141,8 +141,12 @@ endgenerate
 always @(posedge clk) begin
     if (reset) begin
         cpy_valid <= 1'b0;
+        cpy_last <= 1'b0;
+        cpy_drop <= 1'b0;
     end else begin
         cpy_valid <= copy_valid;
+        cpy_last <= copy_valid & copy_last;
+        cpy_drop <= copy_valid & copy_drop;
     end
 end
 
@@ -154,8 +158,6 @@ always @(posedge clk) begin
     cpy_slid <= {16{keep}} & slid;
     cpy_vcrc <= {16{keep}} & vcrc;
     cpy_handle <= copy_handle;
-    cpy_last <= copy_valid & copy_last;
-    cpy_drop <= copy_valid & copy_drop;
     cpy_count <= copy_count;
 end
 

@@ -1,7 +1,7 @@
 module mgr_command_cross (
     input core_clk,
     input core_reset,
-    input ring_reset,
+    input cold_reset,
     input request_toggle,
     input held_fence,
     input [2:0] held_table,
@@ -17,7 +17,7 @@ module mgr_command_cross (
 );
 
 wire request_seen;
-wire ring_in_reset;
+wire cold_seen;
 
 reg seen_toggle;
 
@@ -28,25 +28,27 @@ mgr_sync u_request_sync (
     .data_out(request_seen)
 );
 
-mgr_sync u_ring_reset_sync (
+mgr_sync u_cold_reset_sync (
     .clk(core_clk),
-    .data_in(ring_reset),
-    .data_out(ring_in_reset)
+    .data_in(cold_reset),
+    .data_out(cold_seen)
 );
 
 // last toggle seen
-// seen_toggle has no reset. it follows the request toggle during a ring reset, which drops a
-// pending command, and holds through a core reset. the ring reset flag here clears within three
-// core cycles of release, before the ring node can take its first command.
+// seen_toggle has no core reset and moves only when a command completes, so a command taken
+// before a core or ring reset is performed after it. only a cold reset clears it, together
+// with the ring side's toggle.
 always @(posedge core_clk) begin
-    if (ring_in_reset || command_done) begin
+    if (cold_seen) begin
+        seen_toggle <= 1'b0;
+    end else if (command_done) begin
         seen_toggle <= request_seen;
     end
 end
 
 assign acknowledge_toggle = seen_toggle;
 
-assign command_valid = (request_seen != seen_toggle) && !core_reset && !ring_in_reset;
+assign command_valid = (request_seen != seen_toggle) && !core_reset && !cold_seen;
 
 // held word, read only while command_valid
 assign command_fence = held_fence;

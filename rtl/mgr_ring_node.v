@@ -11,6 +11,7 @@ module mgr_ring_node (
     output reg [2:0] held_table,
     output reg [7:0] held_row,
     output reg [127:0] held_data,
+    output cold_reset,
     input acknowledge_toggle
 );
 
@@ -59,6 +60,22 @@ mgr_sync u_acknowledge_sync (
 );
 
 wire busy = request_toggle != acknowledge_seen;
+
+// cold reset
+// both resets held together for 32 ring cycles, as at power-up, start the command handshake
+// afresh. a shift register rather than a counter, so it leaves an unknown power-up state
+// by itself. shorter overlaps keep a command that was taken, so it is performed after them.
+reg [31:0] reset_overlap;
+
+always @(posedge ring_clk) begin
+    if (ring_reset && core_in_reset) begin
+        reset_overlap <= {reset_overlap[30:0], 1'b1};
+    end else begin
+        reset_overlap <= 32'd0;
+    end
+end
+
+assign cold_reset = reset_overlap[31];
 
 // header decode
 wire [3:0] opcode = word[31:28];
@@ -119,8 +136,9 @@ always @(posedge ring_clk) begin
     end
 end
 
+// the ring reset leaves the toggle alone, so a command taken whole is still performed
 always @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (cold_reset) begin
         request_toggle <= 1'b0;
     end else if ((accept && is_fence) || (last_data_word && write_taken)) begin
         request_toggle <= !request_toggle;

@@ -154,7 +154,24 @@ module mgr_tb;
   always @(negedge ring_clk)
     ring_rst_n <= bench.drive_ring_rst_n;
 
+  // run length of each test, added up over the tests of a run
+
+  function automatic real limit_of(input string name);
+    case (name)
+      "workload", "credit_loop", "list_write", "write_stream": return 20000.0;
+      "groups", "fence", "core_reset", "ring_reset", "table_race": return 40000.0;
+      "random": return 100000.0;
+      default: return 15000.0;
+    endcase
+  endfunction
+
+  // A run names one test or several, separated by commas. Each test has a bench of its own and
+  // starts from a power-up reset.
   initial begin
+    string list;
+    string names [$];
+    int from;
+    int failures;
     real limit_ns;
     bench = new;
     rst_n = 1'b0;
@@ -172,20 +189,20 @@ module mgr_tb;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
 
-    if (!$value$plusargs("test=%s", bench.test_name))
-      bench.test_name = "workload";
-    bench.core_period = 0.941;
-    void'($value$plusargs("period_ns=%f", bench.core_period));
-    bench.max_errors = 1;
-    void'($value$plusargs("max_errors=%d", bench.max_errors));
-    bench.verbose = $test$plusargs("verbose");
-
-    case (bench.test_name)
-      "workload", "credit_loop", "list_write", "write_stream": limit_ns = 20000.0;
-      "groups", "fence", "core_reset", "ring_reset", "table_race": limit_ns = 40000.0;
-      "random": limit_ns = 100000.0;
-      default: limit_ns = 15000.0;
-    endcase
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    from = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (index > from)
+          names.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+    if (names.size() == 0)
+      names.push_back("workload");
+    limit_ns = 0.0;
+    foreach (names[index])
+      limit_ns += limit_of(names[index]);
     fork
       begin
         #(limit_ns * 1.0ns);
@@ -194,7 +211,23 @@ module mgr_tb;
       end
     join_none
 
-    bench.run();
+    failures = 0;
+    foreach (names[index]) begin
+      if (index > 0)
+        bench = new;
+      bench.test_name = names[index];
+      bench.core_period = 0.941;
+      void'($value$plusargs("period_ns=%f", bench.core_period));
+      bench.max_errors = 1;
+      void'($value$plusargs("max_errors=%d", bench.max_errors));
+      bench.max_errors -= failures;
+      bench.verbose = $test$plusargs("verbose");
+      bench.run();
+      failures += bench.errors;
+    end
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

@@ -494,15 +494,16 @@ package mgr_tb_pkg;
         known_idle[bank] = 1'b0;
         refused_skip[bank] = 1'b1;
         refused_flag[bank] = 1'b0;
-        accepted_count[bank] = 0;
       end
       for (int kept = 0; kept < send_queue.size(); kept++)
         if (frame_is_status(send_queue[kept]))
           status_outstanding[frames[send_queue[kept]].bank]++;
 
-      // commands taken but not yet confirmed may have been dropped, so they are sent again
+      // A write that came back accepted is still performed once, so it stays accepted and is
+      // confirmed by a later status. One cut in flight may or may not have been taken whole,
+      // and is sent again.
       for (int id = 0; id < write_total; id++)
-        if (writes[id].state == WRITE_SENT || writes[id].state == WRITE_ACCEPTED)
+        if (writes[id].state == WRITE_SENT)
           requeue.push_back(id);
       for (int index = requeue.size() - 1; index >= 0; index--)
         void'(enqueue_write_frame(requeue[index], 1'b1));
@@ -2418,6 +2419,18 @@ package mgr_tb_pkg;
       egress_probe(probe_group, 6);
     endtask
 
+    // ring reset of a given length, then wait for ring_in_ready
+
+    task ring_reset_pulse(input int cycles);
+      ring_reset_request = 1;
+      while (!ring_reset_on)
+        @(ring_tick);
+      wait_ring_cycles(cycles);
+      ring_reset_request = 2;
+      while (ring_reset_on || ring_ready_pending || !ring_in_ready)
+        @(ring_tick);
+    endtask
+
     // ring reset alone
 
     task test_ring_reset();
@@ -2500,6 +2513,206 @@ package mgr_tb_pkg;
       foreach (stream[index])
         void'(send(index % 2, plain_request(stream[index])));
       wait_requests_done(2000);
+    endtask
+
+    // write held through a core reset and a ring reset inside it
+
+    task test_held_write();
+      int bank;
+      int bucket;
+      int group;
+      int id;
+      int ticket;
+      longint last_enter;
+      logic [31:0] status;
+      bank = random_below(8);
+      bucket = free_bucket(bank);
+      group = new_group(bank, bucket, 0, one_port(20 + bank), -1);
+      ensure_port(bank, 90 + bank);
+      commit_and_flush();
+      wait_cycles(20);
+      directed(0, plain_request(group), one_port(20 + bank), 1'b0);
+
+      // new bitmap, sent alone
+      groups[group].bitmap = one_port(90 + bank);
+      image[bank][TABLE_BITMAP0][bucket] = groups[group].bitmap;
+      id = queue_write(bank, TABLE_BITMAP0, bucket, groups[group].bitmap, 1'b1);
+      ticket = writes[id].frame;
+      while (frames[ticket].state == FRAME_QUEUED || frames[ticket].state == FRAME_SENDING)
+        @(ring_tick);
+      last_enter = -1;
+      foreach (in_flight[index])
+        if (in_flight[index].frame == ticket && in_flight[index].index == frames[ticket].length - 1)
+          last_enter = in_flight[index].enter;
+      if (last_enter < 0)
+        fail("bench: the last word of the bitmap write is not on the ring");
+
+      // The last word reaches the bank's node two edges per ring position after it enters, and
+      // the node passes the command to the core side one edge after it holds that word. rst_n
+      // falls one ring cycle after the word reaches the node, so the bank's core reset is in
+      // place a few core cycles before the command arrives.
+      while (ring_cycle < last_enter + 2 * position_of_bank(bank) + 1)
+        @(ring_tick);
+      core_reset_request = 1;
+      wait_frame(ticket, 200);
+      if (frames[ticket].state != FRAME_RETURNED || frames[ticket].result != RESULT_ACCEPTED) begin
+        fail($sformatf("bench: bank %0d did not take the bitmap write before its core reset", bank));
+        return;
+      end
+
+      // ring reset shortly after the frame is back, well short of a cold reset
+      wait_ring_cycles(2);
+      ring_reset_pulse(16);
+      ring_status(bank, status);
+      if (!status[0] || !status[1])
+        fail($sformatf("status %08h of bank %0d after the ring reset, with its write held in core reset, not busy and core reset",
+                       status, bank));
+
+      wait_cycles(100);
+      core_reset_request = 2;
+      while (core_reset_on)
+        @(core_tick);
+      wait_cycles(300);
+      ring_status(bank, status);
+      if (status[0])
+        fail($sformatf("bank %0d still busy 300 cycles after its core domain left reset", bank));
+      if (writes[id].state != WRITE_CONFIRMED)
+        fail("bench: the held bitmap write was not confirmed");
+      directed(1, plain_request(group), one_port(90 + bank), 1'b0);
+    endtask
+
+    // fence waiting on held lookups through a ring reset, port 33 without credits
+
+    task test_held_fence();
+      int bank;
+      int bucket;
+      int group;
+      int pointer;
+      int row;
+      int id;
+      int waiting [$];
+      longint accepted_before;
+      longint start;
+      logic [31:0] status;
+      logic [15:0] old_entry;
+      logic [15:0] new_entry;
+      descriptor_t got;
+      bank = random_below(8);
+      bucket = free_bucket(bank);
+      align_list(bank);
+      pointer = list_next[bank] + random_below(8);
+      list_next[bank] += 8;
+      row = pointer / 8;
+      group = new_group(bank, bucket, 0, one_port(33), pointer);
+      for (int entry = 0; entry < 8; entry++)
+        stage_mlid(bank, 8 * row + entry, random_mlid());
+      old_entry = image[bank][TABLE_LIST][row][16 * (pointer % 8) +: 16];
+      commit_and_flush();
+      wait_cycles(20);
+
+      // ten copies fill the descriptor buffer and four wait in the bank
+      accepted_before = accepted_total;
+      for (int index = 0; index < 14; index++)
+        waiting.push_back(send(0, plain_request(group)));
+      start = cycle;
+      while (accepted_total - accepted_before < 14) begin
+        @(core_tick);
+        if (cycle - start > 400) begin
+          fail($sformatf("bench: bank %0d took %0d of 14 lookups", bank, accepted_total - accepted_before));
+          return;
+        end
+      end
+      wait_cycles(100);
+      foreach (waiting[index])
+        if (records[waiting[index]].started)
+          fail("bench: a copy to port 33 left without a credit");
+
+      // invalidate, fence
+      groups[group].valid = 1'b0;
+      stage_status(bank, bucket, 0, groups[group].pkey, 1'b1, 1'b0);
+      commit_and_flush();
+      ring_fence(bank);
+      ring_status(bank, status);
+      if (!status[0])
+        fail($sformatf("bench: the fence of bank %0d completed while its lookups wait on port 33", bank));
+
+      ring_reset_pulse(16);
+      ring_status(bank, status);
+      if (!status[0])
+        fail($sformatf("status of bank %0d shows busy 0 after a ring reset while its fence waits for held lookups", bank));
+
+      // rewrite the list row, then return the credits
+      for (int entry = 0; entry < 8; entry++)
+        stage_mlid(bank, 8 * row + entry, random_mlid());
+      new_entry = image[bank][TABLE_LIST][row][16 * (pointer % 8) +: 16];
+      if (new_entry == old_entry) begin
+        new_entry ^= 16'h0010;
+        stage_mlid(bank, pointer, new_entry);
+      end
+      commit_image();
+      id = write_total - 1;
+      wait_ring_cycles(300);
+      if (writes[id].state == WRITE_ACCEPTED || writes[id].state == WRITE_CONFIRMED)
+        fail($sformatf("bank %0d took a list write while its fence waited", bank));
+      vl_withhold[33] = 1'b0;
+      ring_flush(4000);
+      groups[group].valid = 1'b1;
+      stage_status(bank, bucket, 0, groups[group].pkey, 1'b1, 1'b1);
+      commit_and_flush();
+      wait_requests_done(2000);
+
+      foreach (waiting[index]) begin
+        if (records[waiting[index]].seen.size() != 1) begin
+          fail($sformatf("request %04h behind the fence gave %0d descriptors", waiting[index],
+                         records[waiting[index]].seen.size()));
+          continue;
+        end
+        got = records[waiting[index]].seen[0];
+        if (got.drop || got.lrh[47:32] != old_entry)
+          fail($sformatf("copy %0d of 14 behind the fence carries DLID %04h%0s, not %04h from before the rewrite", index,
+                         got.lrh[47:32], got.lrh[47:32] == new_entry ? " of the rewritten row" : "", old_entry));
+      end
+    endtask
+
+    // core reset while two banks send one-copy descriptors and drops in every cycle
+
+    task test_reset_edge();
+      int copies [8];
+      int drops [8];
+      int pair [2];
+      int group;
+      longint delivered_before;
+      for (int bank = 0; bank < 8; bank++) begin
+        copies[bank] = single_group(bank, 64 + bank);
+        drops[bank] = single_group(bank, 72 + bank);
+      end
+      commit_and_flush();
+      wait_cycles(20);
+
+      for (int round = 0; round < 4; round++) begin
+        pair[0] = round;
+        pair[1] = 7 - round;
+        for (int index = 0; index < 300; index++)
+          for (int lane = 0; lane < 2; lane++) begin
+            group = index % 3 == 2 ? drops[pair[lane]] : copies[pair[lane]];
+            void'(send(lane, group_request(group, index % 3 == 2 ? 72 + pair[lane] : outside_port(group), 1'b1,
+                                           4'($urandom))));
+          end
+        delivered_before = delivered_total;
+        while (delivered_total - delivered_before < 200)
+          @(core_tick);
+        delivered_before = delivered_total;
+        core_reset_request = 1;
+        while (!core_reset_on)
+          @(core_tick);
+        if (delivered_total == delivered_before || lanes_empty())
+          fail("bench: the streams had stopped before the core reset");
+        wait_cycles(30);
+        core_reset_request = 2;
+        while (core_reset_on)
+          @(core_tick);
+        wait_requests_done(3000);
+      end
     endtask
 
     // table writes into a bank that takes one lookup per cycle
@@ -2920,14 +3133,15 @@ package mgr_tb_pkg;
 
     // start and end of a run
 
-    // both resets are low from time zero, where no falling edge asserts the synchronizers, so
-    // the power-up reset is judged from five edges later than a reset asserted in a run
+    // Both resets are low from the start of a test, and held together for 60 ring cycles, since
+    // power-up needs 48. At time zero no falling edge asserts the synchronizers, so the reset is
+    // judged from five edges later than one asserted in a run.
     task start_up();
       core_reset_on = 1'b1;
       core_fall_cycle = 5;
       ring_reset_on = 1'b1;
       ring_fall_cycle = 5;
-      wait_ring_cycles(22);
+      wait_ring_cycles(60);
       ring_reset_request = 2;
       while (ring_reset_on)
         @(ring_tick);
@@ -2956,9 +3170,6 @@ package mgr_tb_pkg;
           lost++;
       $display("%s: %0d requests, %0d lost in reset, %0d descriptors, %0d ring frames, %0d table writes, %0d cycles",
                test_name, accepted_total, lost, delivered_total, frame_total, write_total, cycle);
-      if (errors == 0)
-        $display("BENCH PASS");
-      $finish;
     endtask
 
     function void clear_state();
@@ -3084,6 +3295,10 @@ package mgr_tb_pkg;
           vl_configure(8, DRAIN_AT_ONCE, 0);
           vl_withhold[9] = 1'b1;
         end
+        "held_fence": begin
+          vl_configure(16, DRAIN_AT_ONCE, 0);
+          vl_withhold[33] = 1'b1;
+        end
         "core_reset": begin
           vl_configure(6, DRAIN_RANDOM, 35);
           vl_withhold[120] = 1'b1;
@@ -3114,6 +3329,9 @@ package mgr_tb_pkg;
         "ring_reset": test_ring_reset();
         "write_stream": test_write_stream();
         "table_race": test_table_race();
+        "held_write": test_held_write();
+        "held_fence": test_held_fence();
+        "reset_edge": test_reset_edge();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -6,6 +6,7 @@ localparam CORE_PERIOD = 941;
 localparam RING_PERIOD = 5000;
 localparam CORE_RESET_CYCLES = 20;
 localparam RING_RESET_CYCLES = 16;
+localparam POWER_UP_RING_CYCLES = 56;
 localparam SETTLE_CYCLES = 8;
 localparam CORE_RUN_CYCLES = 64;
 localparam RING_RUN_CYCLES = 24;

@@ -110,6 +110,7 @@ endtask
 
 // Both resets start asserted at time 0 and are released in turn, then each is pulsed alone while the
 // other domain runs. Every flop starts at X, so the first phase is the one that proves the reset.
+// Power-up holds both together for POWER_UP_RING_CYCLES, long enough for the banks' cold reset.
 task run_phases;
 begin
     $display("PHASE power_up %0t", $time);
@@ -117,14 +118,15 @@ begin
         begin
             core_cycles(SETTLE_CYCLES);
             watch_core = 1'b1;
-            core_cycles(CORE_RESET_CYCLES - SETTLE_CYCLES);
+            ring_cycles(POWER_UP_RING_CYCLES);
+            @(posedge core_clk);
             core_held("power_up");
             rst_n <= 1'b1;
         end
         begin
             ring_cycles(SETTLE_CYCLES);
             watch_ring = 1'b1;
-            ring_cycles(RING_RESET_CYCLES - SETTLE_CYCLES);
+            ring_cycles(POWER_UP_RING_CYCLES - SETTLE_CYCLES);
             ring_held("power_up");
             ring_rst_n <= 1'b1;
         end
