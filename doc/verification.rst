@@ -25,8 +25,11 @@ not compile in 35 minutes; as a class the bench builds in under a minute.
 Runs
 ----
 
-The sign-off command builds the bench with Verilator and runs it once per entry. Each run
-has a watchdog and ends with ``BENCH PASS``.
+The sign-off command builds the bench with Verilator and runs it once per entry, and takes
+at most twelve entries. An entry can name several tests separated by commas; each starts
+from its own power-up reset, and the run ends with ``BENCH PASS`` after the last. Each run
+has a watchdog. The sign-off bench may not reach inside the design, so the bank's own port
+rule is an assertion in ``rtl/mgr_bank.v``, which a failing run reports.
 
 .. list-table::
    :header-rows: 1
@@ -52,17 +55,17 @@ has a watchdog and ends with ``BENCH PASS``.
    * - ``test=list_write``
      - MLID-list writes during 128-copy walks; ten walks take exactly 10 x 127 cycles plus one per write
      - 
-   * - ``test=fence``
-     - the group update procedure with one port's credits held; a fence on every bank, idle and behind a held walk
+   * - ``test=fence,held_fence``
+     - the group update procedure with one port's credits held; a fence on every bank, idle and behind a held walk; then a fence behind 14 held lookups across a ring reset, which must keep busy set and hold off the list rewrite until the lookups have left with the old entries
      - 
    * - ``test=link_down``
      - a waiting copy whose link goes down leaves as a drop with handle, count and ``last`` kept
      - 
-   * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic and inside a write stream; refused writes resent; a write and a lookup in the first cycle after release; VL queues holding slots across the reset
+   * - ``test=core_reset,reset_edge``
+     - ``rst_n`` alone in mid-traffic and inside a write stream; refused writes resent; a write and a lookup in the first cycle after release; VL queues holding slots across the reset; then ``rst_n`` in streams of one-copy lookups and drops to two banks, where the bank's port assertion (``cpy_last`` and ``cpy_drop`` 0 while ``cpy_valid`` is low) sees the reset edge
      - 
-   * - ``test=ring_reset``
-     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``; the release edge of ``ring_in_ready``
+   * - ``test=ring_reset,held_write``
+     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``; the release edge of ``ring_in_ready``; then a write held over a core reset with a ring reset inside it, which status must show busy until the write is performed once after the release
      - 
    * - ``test=write_stream``
      - one lookup per cycle to two banks while all their tables are written back to back
@@ -228,10 +231,12 @@ does not measure them. ``make signoff`` runs them after the two sign-off runs.
        crossing exceptions, one session per mode and corner; for each bank the worst setup
        and hold path to every endpoint from the top's registers and ports, from the bank to
        them, and from the banks (ring hops and scan chains), written to
-       ``boundary_by_bank.csv``
-     - negative setup or hold slack, an unconstrained endpoint, a cell without a timing
-       view, a loaded net without parasitics, a bank left as a black box, or a bank
-       without a setup and a hold path from the top and to the top
+       ``boundary_by_bank.csv``; the slew of every pin against its Liberty limit, with
+       each bank's inputs read at the loads inside the bank
+     - negative setup or hold slack, a pin over its slew limit, an unconstrained
+       endpoint, a cell without a timing view, a loaded net without parasitics, a bank
+       left as a black box, or a bank without a setup and a hold path from the top and
+       to the top
    * - clock levels (``scripts/flat_timing.py --clock-levels``)
      - the same flat session; insertion delay at the top's registers, at each bank's
        registers and port registers, and the skew between each bank port register and the
@@ -247,7 +252,11 @@ whose ``cpy_valid`` register has no reset (``tests/cases/reset_sim_cut_valid_res
 flat timing and clock levels on a missing SPEF and on a bank netlist without the
 ``mgr_bank`` module, flat timing on a small top whose second bank is connected to the first
 bank alone (``tests/cases/flat_timing/mini_top_detached.v``, without parasitics and with
-ideal clocks, which fails in all four sessions while ``mini_top.v`` passes), and the
+ideal clocks, which fails in all four sessions while ``mini_top.v`` passes), flat timing
+on a small top whose ``lookup_buffer`` is a hold buffer loaded by three large inverters
+(``tests/cases/flat_timing/mini_top_slow.v``, run the same way, which fails in all four
+sessions on six pins over the 320 ps slew limit, both banks' ``lkp_valid`` loads among
+them at 729 ps at the slow corner), and the
 latency check on a log without bank 6 and on one where bank 3 takes 15 cycles
 (``tests/cases/latency_*.txt``). The floorplan check fails on a bank pin order file with
 ``link_state`` moved to the head of its span and on a top file with ``desc0_lrh`` moved to

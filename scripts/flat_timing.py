@@ -259,6 +259,56 @@ def boundary_summary(sessions, options):
     return problems
 
 
+def slew_row(text, words):
+    fields = text.split()
+    if len(fields) != words:
+        raise ValueError(f"slew line '{text}'")
+    for value in fields[-3:]:
+        float(value)
+    return fields
+
+
+def slew_summary(sessions):
+    problems = []
+    rows = []
+    pins = []
+    banks = []
+    for session in sessions:
+        if session.error:
+            continue
+        try:
+            worst = slew_row(session.results["slew_worst"][0], 4)
+            over = int(session.results["slew_over"][0])
+            listed = [slew_row(line, 4) for line in session.results.get("slew_pin", [])]
+            if len(listed) != min(over, 10) or (float(worst[3]) < 0) != (over > 0):
+                raise ValueError(f"{len(listed)} slew pins listed for {over} over the limit, worst slack {worst[3]}")
+            bank_count = int(session.results["banks"][0])
+            bank_rows = [slew_row(line, 6) for line in session.results.get("bank_slew", [])]
+            if not bank_rows or len(bank_rows) != bank_count:
+                raise ValueError(f"{len(bank_rows)} bank input slews for {bank_count} banks")
+        except (KeyError, IndexError, ValueError) as error:
+            problems.append(f"{session.name}: slew report can't be parsed ({error})")
+            continue
+        rows.append([session.mode, session.corner, over, worst[0], worst[1], worst[2]])
+        pins += [[session.mode, session.corner, *row[:3]] for row in listed]
+        banks.append([session.mode, session.corner, *min(bank_rows, key=lambda row: float(row[5]))[:5]])
+        if over:
+            problems.append(f"{session.name}: {over} pins over their slew limit, worst {listed[0][0]} at "
+                            f"{listed[0][1]} ps (limit {listed[0][2]} ps)")
+
+    if rows:
+        print("Limit: no pin's slew above its Liberty limit")
+        print()
+        print("Slew (ps)")
+        table(["mode", "corner", "pins over", "worst pin", "slew", "limit"], rows)
+        if pins:
+            print("Pins over their slew limit, worst first (ps)")
+            table(["mode", "corner", "pin", "slew", "limit"], pins)
+        print("Worst bank input, at the loads of its port's net inside the bank (ps)")
+        table(["mode", "corner", "bank", "port", "load pin", "slew", "limit"], banks)
+    return problems
+
+
 def clock_summary(sessions, options):
     problems = []
     unjudged = []
@@ -363,6 +413,7 @@ def main():
         problems, unjudged = clock_summary(sessions, options)
     else:
         problems = timing_summary(sessions)
+        problems += slew_summary(sessions)
         problems += boundary_summary(sessions, options)
 
     for problem in problems:

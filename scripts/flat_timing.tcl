@@ -359,6 +359,62 @@ foreach bank $bank_names {
 }
 puts "flat boundary_time [expr {[clock seconds] - $began}]"
 
+# slew
+# {pin slew limit slack} rows of a report_check_types report, worst first
+# with_output_to_variable runs its body in a scope of its own and drops any error, so the report is caught
+# here by hand.
+proc slew_rows {args} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -no_line_splits -digits 1 {*}$args} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        fail "report_check_types -max_slew $args: $message"
+    }
+    set rows {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+            lappend rows [list $pin $slew $limit $slack]
+        } elseif {$line ne "" && $line ne "max slew" && ![regexp {^(Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+            fail "slew report line '$line' can't be read"
+        }
+    }
+    return $rows
+}
+
+# An empty list of violators also follows from a check that judged no pin, so the worst pin must be there too.
+set worst_slew [slew_rows]
+if {[llength $worst_slew] != 1} {
+    fail "the slew report gives [llength $worst_slew] worst pins, not one"
+}
+set slew_over [slew_rows -violators -max_count 1000000]
+puts "flat slew_worst [join [lindex $worst_slew 0]]"
+puts "flat slew_over [llength $slew_over]"
+foreach row [lrange $slew_over 0 9] {
+    puts "flat slew_pin [join $row]"
+}
+
+# bank input slew
+# A flat bank's port is a hierarchical pin without a slew of its own, so its edge is read at the loads on
+# the port's net inside the bank.
+foreach bank $bank_names {
+    set worst {}
+    foreach pin [get_pins $bank/*] {
+        if {[get_property $pin direction] ne "input" || [$pin term] eq "NULL" || [[$pin term] net] eq "NULL"} {
+            continue
+        }
+        foreach row [slew_rows -net [[$pin term] net]] {
+            if {![llength $worst] || [lindex $row 3] < [lindex $worst 4]} {
+                set worst [list [$pin port_name] {*}$row]
+            }
+        }
+    }
+    if {![llength $worst]} {
+        fail "no slew limit at the inputs of $bank"
+    }
+    puts "flat bank_slew $bank [join $worst]"
+}
+
 # report
 set report $::env(FLAT_REPORT)
 set wires [expr {$::env(FLAT_TOP_SPEF) eq "" ? "no parasitics" : "$::env(FLAT_TOP_SPEF), $::env(FLAT_BANK_SPEF)"}]
@@ -380,5 +436,6 @@ foreach bank $banks {
 }
 report_checks -path_delay max -fields {cap slew fanout} -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -fields {cap slew fanout} -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 1 >> $report
 
 puts "flat done [expr {[clock seconds] - $started}]"
