@@ -101,10 +101,10 @@ $(TOP_WORK)/vt2.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $
 $(TOP_WORK)/rep.hash: $(TOP_SCRIPTS)/top_rep.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
-# The third threshold round reads the repeaters' database and its extraction; it moves no cell.
+# The threshold round reads the repair's database and its extraction; it moves no cell.
 $(TOP_WORK)/vt3.hash: $(TOP_SCRIPTS)/top_vt3.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_skew.tcl $(TOP_SCRIPTS)/top_balance.tcl \
 		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
-	$(call top-hash,round 3)
+	$(call top-hash,round 3 on 6_eco)
 
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
@@ -184,9 +184,17 @@ $(TOP_WORK)/6_rep.spef: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_rep.odb
 	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_rep openroad -threads $(TOP_THREADS) -no_splash -exit \
 	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_rep_extract.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/logs/6_rep_extract.log; exit 1; }
-$(TOP_WORK)/6_vt3.odb: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_rep.odb $(TOP_WORK)/6_rep.spef
-	@echo openroad top_vt3.tcl, third round
-	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_rep TOP_VT_STAGE=6_vt3 TOP_VT_SKEW=1 \
+# The build runs one repair with its reroute (6_eco) and then this round. The longer chain of the tenth
+# pass (6_vt, 6_eco2, 6_vt2, 6_rep, each repair with a reroute of about an hour) stays above and is
+# built by name only, since the whole of it does not fit one working session on this machine.
+$(TOP_WORK)/6_eco.spef: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_eco.odb
+	@echo openroad top_extract.tcl, 6_eco
+	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/6_eco_extract.log; exit 1; }
+$(TOP_WORK)/6_vt3.odb: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_eco.odb $(TOP_WORK)/6_eco.spef
+	@echo openroad top_vt3.tcl
+	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco TOP_VT_STAGE=6_vt3 TOP_VT_SKEW=1 \
 	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
 	  > $(TOP_WORK)/logs/6_vt3.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt3.log; exit 1; }
 $(eval $(call top-stage,6_final,finish,6_vt3,top_finish.tcl,$(TOP_THREADS)))

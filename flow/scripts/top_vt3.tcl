@@ -1,18 +1,10 @@
-# Third threshold round (6_vt3) on the second round's final database (6_vt2) and its own extraction.
+# Threshold round (6_vt3) on the repaired database (6_eco) and its own extraction.
 #
 # A threshold swap moves no cell and no wire, so the routed database stays routed and its extraction
-# stays valid: every figure here is read on extracted wires. The eighth pass left, at sign-off:
-# - setup -5.0 ps at SS on 8 endpoints, all launched by one register (the response crossbar's
-#   gen_buffer[3] loaded flag), whose data path is already of the fastest threshold;
-# - 5 slew pins over 320 ps at SS (one driver and its two long-wire buffers, two other drivers);
-# - hold -13.5 ps at FF on the link state's port registers (55 endpoints), whose clock comes over about
-#   90 ps of wire at both corners and so lies 40 ps after the registers' mean at FF;
-# - in the own checks, ring_clk's clock levels (55.3 ps, banks 0 and 4 late) and flat hold from banks
-#   2, 3, 6 and 7 into the response crossbar.
-# Each is taken here as far as a threshold allows, and each move is judged by the timer at both corners
-# before it stays. The link state's hold needs its clock earlier at FF than at SS, which a threshold
-# swap on the clock path cannot give (it changes SS more than FF); here it gets the registers' and the
-# input buffers' slower thresholds only, and the rest stays open for a clock repeater that needs a route.
+# stays valid: every figure here is read on extracted wires, and each move is judged by the timer at
+# both corners before it stays. Hold at the link state's port registers needs their clock earlier at
+# FF than at SS, which a swap on the clock path cannot give (it changes SS more than FF), so those
+# registers and their input buffers only get slower thresholds here.
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_balance.tcl]
 source [file join [file dirname [info script]] top_eco_lib.tcl]
@@ -42,7 +34,7 @@ proc vt3_source_procs {file} {
 }
 vt3_source_procs [file join [file dirname [info script]] top_vt.tcl]
 
-set source [expr {[info exists ::env(TOP_VT_SOURCE)] ? $::env(TOP_VT_SOURCE) : "6_rep"}]
+set source [expr {[info exists ::env(TOP_VT_SOURCE)] ? $::env(TOP_VT_SOURCE) : "6_eco"}]
 set stage [expr {[info exists ::env(TOP_VT_STAGE)] ? $::env(TOP_VT_STAGE) : "6_vt3"}]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/$source.odb
