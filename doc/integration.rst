@@ -150,9 +150,12 @@ A reset of one domain leaves the other running and the tables unchanged. While
 ``desc_credit_init`` is 1, ``credit_return`` is ignored. After it falls, each VL queue
 announces the slots that are free at that moment and then returns one credit per drained
 descriptor. The sender on the ring starts a frame only while ``ring_in_ready`` is 1, and
-resends a frame cut by a ring reset. At power-up both resets are asserted and released,
-the tables are written over the ring once ``ring_in_ready`` is 1 (a bank refuses writes
-while its core domain is in reset), and lookups start after that.
+resends a frame cut by a ring reset. A write or fence that a bank accepted survives a reset
+of either domain, or of both while they overlap for less than 32 ring cycles, and is
+performed once, and the bank's status shows busy until then. At power-up both resets are
+held low together for at least 48 ring cycles, which clears any command in the banks, and
+then released. The tables are written over the ring once ``ring_in_ready`` is 1 (a bank
+refuses writes while its core domain is in reset), and lookups start after that.
 
 Hand-off
 ~~~~~~~~
@@ -191,6 +194,11 @@ The kit has one set of extraction rules, so each level has one SPEF, and it serv
 slow, typical and fast corners alike. The constraints source the sign-off command's
 ``sdc.tcl`` for the mean clock arrival that the port budgets count from, so they must be
 read where that file is installed.
+
+Flat timing of the top with its banks reads the top's constraints of the mode together with
+the bank constraints' ``set_max_delay`` and ``set_false_path -hold`` lines between
+``core_clk`` and ``ring_clk`` and its memory derates. ``set_clock_groups`` would drop the
+one-core-period bound that the table-write crossing needs.
 
 The target also writes ``manifest.json`` and a readable copy, ``manifest.txt``, with
 ``scripts/handoff_manifest.py``. They give every view's level, kind, corner or mode, size and

@@ -351,7 +351,7 @@ It keeps its ``port``, ``lrh``, ``vcrc``, ``handle``, ``count`` and ``last``, ta
 credit, and needs none. A copy waiting on a port whose link goes down is therefore never
 held.
 
-A change of ``link_state`` reaches the banks' match stage 4 cycles after it is sampled at
+A change of ``link_state`` reaches the banks' match stage 3 cycles after it is sampled at
 the north edge, and the merge 3 cycles after. For a port whose link changes while a
 request is in flight, either outcome (masked out, sent, or sent as a drop) is correct. The
 outcome is exact for ports whose link state is stable from acceptance of the request until
@@ -379,6 +379,8 @@ Order
      - both leave in one cycle
    * - two buffered descriptors of different banks for one port, no other descriptor waiting, the port holding two credits returned at least three edges earlier and no descriptor sent to it at the edge before
      - both leave at one edge, in either lane order
+   * - head descriptors of several banks that can leave
+     - taken in round-robin order of the banks; each is sent within 7 cycles
    * - a descriptor waiting on credits
      - holds its bank's later descriptors; other banks go on
    * - a lane whose oldest request waits on its bank
@@ -397,7 +399,8 @@ is 12 cycles for every bank. The bound is 14.
 
 The block accepts two requests per cycle and sends two descriptors per cycle when the
 requests spread over the banks. A bank resolves one request per cycle and sends one copy
-per cycle. A group of 128 members holds its bank for 128 cycles, while other banks go on.
+per cycle. The source port is always masked, so a group of 128 members gives 127 copies and
+holds its bank for 127 cycles, while other banks go on.
 
 Tables and the ring
 -------------------
@@ -485,7 +488,8 @@ cycles. The first word is the header:
 
 A write frame is the header and four data words, the row's bits 31:0 first. A fence frame
 is the header alone. A status frame is the header and one word, which the target replaces
-with its status. The target of a status frame always writes result 1.
+with its status. The target of a status frame always writes result 1. In fence and status
+frames, table and row are ignored and passed on unchanged.
 
 The ring runs from the north port through the banks in the order 0, 1, 2, 3, 7, 6, 5, 4 and
 back to the north port. Ring position ``k`` is the ``k``-th bank in that order, so
@@ -524,7 +528,10 @@ ignores its data words, when it is busy or its core domain is in reset. A refuse
 has no effect, and software sends it again.
 
 A write is performed once, some cycles after the frame is taken. It is complete when a
-later status frame shows busy clear. A write to a lookup table (0 to 5) takes one cycle of
+later status frame shows busy clear. While the core domain is out of reset, a write is
+performed, and busy clears, at most 4 ring cycles after the bank takes its last data word,
+so a status frame sent after the write frame has come back on ``ring_out`` shows it
+complete. A write to a lookup table (0 to 5) takes one cycle of
 the memories, and the lookup that meets it waits one cycle. A write to the MLID list is
 announced one cycle ahead and holds the copy engine for one cycle, so a walk loses one
 cycle and no copy reads a half-written row. A write to the port table does not disturb
@@ -552,8 +559,9 @@ Reset
 
 Each reset is synchronized once at the top and reaches every bank through the same number
 of register stages, so all logic of a domain leaves reset in the same cycle. Both resets
-must be held for at least 16 cycles of their own clock, with that clock running. The
-scan inputs must be 0 in functional mode.
+must be held for at least 16 cycles of their own clock, with that clock running. At
+power-up they must be low together for at least 48 ring cycles. The scan inputs must be 0
+in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -567,11 +575,17 @@ scan inputs must be 0 in functional mode.
    * - ``rst_n`` alone
      - tables keep their contents; the ring goes on; writes and fences to the banks are refused until their core domain has left reset; a command taken before the reset is held and performed after it
    * - ``ring_rst_n`` low
-     - ``ring_in_ready`` 0 and ``ring_out_valid`` 0 within 4 ring cycles; frames in flight or half taken are lost; a command taken but not performed is dropped; the refused bit is cleared
+     - ``ring_in_ready`` 0 and ``ring_out_valid`` 0 within 4 ring cycles; frames in flight or half taken are lost; a command whose last word a bank has taken is kept, and status frames to that bank show busy until it has been performed; the refused bit is cleared
    * - ``ring_rst_n`` rises
      - ``ring_in_ready`` rises at the sixth rising edge of ``ring_clk`` after the release, once every ring node is out of reset
    * - ``ring_rst_n`` alone
-     - lookups and descriptors go on; no write is invented or repeated
+     - lookups and descriptors go on; a command taken before the reset is performed once, and a fence still waits for its lookups; no write is invented
+   * - both low together for 32 ring cycles or more, as at power-up
+     - every bank drops a command taken but not performed, and its status shows busy 0
+
+Counts start at the first rising edge of the reset's own clock after the reset port
+changes, which is edge 1: the outputs named show their reset values from edge 4, and
+``reqN_ready`` rises and ``desc_credit_init`` falls by edge 16.
 
 The count starts at the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
 which is edge 1. A rise inside the synchronizer's recovery and removal window may be
@@ -579,7 +593,9 @@ taken one edge later, and ``ring_in_ready`` then rises at the seventh edge. It n
 before the sixth.
 
 The sender starts a frame only while ``ring_in_ready`` is 1, and sends again any frame
-that a ring reset cut. The core domain takes requests in the first cycle that
+that a ring reset cut. A bank performs a write or fence whose last word it took before the
+cut all the same, so the copy sent again is refused while that command is open, or else
+writes the same row a second time. The core domain takes requests in the first cycle that
 ``reqN_ready`` is 1. The first lookup credits reach the request lanes a few cycles after
 release, so a request taken then waits in its lane until its bank has a credit.
 
@@ -659,6 +675,12 @@ clock gates' test enables and the scan flops directly.
      - in, out
      - 5
      - chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
+
+``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. Each acts from the second
+rising edge at which it is sampled low, and ends at the second rising edge at which it is
+sampled high. A ring word taken at edge ``t`` is sampled on ``ring_out_*`` at edge
+``t + 2``. On a drop, ``cpy_port``, ``cpy_vl``, ``cpy_sl``, ``cpy_dlid``, ``cpy_slid`` and
+``cpy_vcrc`` are 0.
 
 The bank's lookup credit counter at the top and its copy credit counter in the bank start
 at zero, and each announcer waits 4 cycles after it leaves reset before sending its
