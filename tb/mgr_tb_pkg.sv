@@ -1829,6 +1829,8 @@ package mgr_tb_pkg;
       int retired_live;
       int retired_only;
       int limited;
+      int limited_groups [8][2];
+      int limited_handles [8][2][2];
       int full;
       int self_only;
       int down_only;
@@ -1894,6 +1896,17 @@ package mgr_tb_pkg;
       plain_group = single_group(2, 61);
       groups[plain_group].sl_override = 1'b0;
       stage_group(plain_group);
+
+      // limited members, both ways of one bucket per bank
+      // list runs start at 1024, since the large group's run in bank 6 wraps over entries 0 to 69
+      for (int bank = 0; bank < 8; bank++) begin
+        bucket = free_bucket(bank);
+        for (int way = 0; way < 2; way++) begin
+          limited_groups[bank][way] = new_group(bank, bucket, way, one_port(70 + 2 * bank + way), 1024 + way);
+          groups[limited_groups[bank][way]].member = 1'b0;
+          stage_group(limited_groups[bank][way]);
+        end
+      end
       commit_and_flush();
       wait_cycles(20);
 
@@ -1908,6 +1921,19 @@ package mgr_tb_pkg;
       request.pkey[3] ^= 1'b1;
       directed(0, request, '0, 1'b1);
       directed(1, miss_request(), '0, 1'b1);
+
+      // limited and full member keys in every bank and way
+      for (int bank = 0; bank < 8; bank++)
+        for (int way = 0; way < 2; way++)
+          for (int member_bit = 0; member_bit < 2; member_bit++)
+            limited_handles[bank][way][member_bit] =
+                send(way, group_request(limited_groups[bank][way], 0, 1'(member_bit), 4'd5));
+      wait_requests_done(400);
+      for (int bank = 0; bank < 8; bank++)
+        for (int way = 0; way < 2; way++) begin
+          expect_ports(limited_handles[bank][way][0], '0, 1'b1);
+          expect_ports(limited_handles[bank][way][1], groups[limited_groups[bank][way]].bitmap, 1'b0);
+        end
 
       // masking
       directed(0, group_request(self_only, 52, 1'b1, 4'd1), '0, 1'b1);
