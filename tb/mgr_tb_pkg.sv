@@ -1257,6 +1257,23 @@ package mgr_tb_pkg;
       return 0;
     endfunction
 
+    // a free bucket whose eight one-bit neighbours are free as well
+    function int free_neighbourhood(input int bank);
+      int base;
+      bit clear;
+      for (int attempt = 0; attempt < 1024; attempt++) begin
+        base = free_bucket(bank);
+        clear = 1'b1;
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          if (way_used[bank][base ^ (1 << bit_index)][0] || way_used[bank][base ^ (1 << bit_index)][1])
+            clear = 1'b0;
+        if (clear)
+          return base;
+      end
+      fail("bench: no free neighbourhood");
+      return 0;
+    endfunction
+
     function logic [127:0] one_port(input int port);
       logic [127:0] bitmap;
       bitmap = '0;
@@ -1831,6 +1848,11 @@ package mgr_tb_pkg;
       int limited;
       int limited_groups [8][2];
       int limited_handles [8][2][2];
+      int neighbour_groups [8][9][2];
+      int neighbour_handles [8][9][2];
+      int base;
+      int list_row;
+      int group;
       int full;
       int self_only;
       int down_only;
@@ -1907,6 +1929,26 @@ package mgr_tb_pkg;
           stage_group(limited_groups[bank][way]);
         end
       end
+
+      // one-bit row neighbours, both ways of each bucket, in every bank
+      // each group has its own key, port, list entry and MLID, so a row read at a neighbour's address
+      // misses or changes the descriptor
+      // list rows sit around 48, clear of rows 0 to 8, 128 and 248 to 255 that the groups above use
+      for (int bank = 0; bank < 8; bank++) begin
+        base = free_neighbourhood(bank);
+        for (int index = 0; index < 9; index++) begin
+          bucket = index == 0 ? base : base ^ (1 << (index - 1));
+          list_row = 48 ^ base ^ bucket;
+          for (int way = 0; way < 2; way++) begin
+            group = new_group(bank, bucket, way, one_port(24 + 2 * index + way), 8 * list_row + way);
+            groups[group].pkey[4:0] = 5'(2 * index + way);
+            groups[group].mgid = place_mgid(groups[group].mgid, groups[group].pkey, bank, bucket);
+            stage_group(group);
+            stage_mlid(bank, 8 * list_row + way, 16'hC000 | 16'(2 * bucket + way));
+            neighbour_groups[bank][index][way] = group;
+          end
+        end
+      end
       commit_and_flush();
       wait_cycles(20);
 
@@ -1934,6 +1976,18 @@ package mgr_tb_pkg;
           expect_ports(limited_handles[bank][way][0], '0, 1'b1);
           expect_ports(limited_handles[bank][way][1], groups[limited_groups[bank][way]].bitmap, 1'b0);
         end
+
+      // row neighbours
+      for (int bank = 0; bank < 8; bank++)
+        for (int index = 0; index < 9; index++)
+          for (int way = 0; way < 2; way++)
+            neighbour_handles[bank][index][way] = send(way, plain_request(neighbour_groups[bank][index][way]));
+      wait_requests_done(2000);
+      for (int bank = 0; bank < 8; bank++)
+        for (int index = 0; index < 9; index++)
+          for (int way = 0; way < 2; way++)
+            expect_ports(neighbour_handles[bank][index][way], groups[neighbour_groups[bank][index][way]].bitmap,
+                         1'b0);
 
       // masking
       directed(0, group_request(self_only, 52, 1'b1, 4'd1), '0, 1'b1);
