@@ -70,8 +70,8 @@ reason = "flops are swapped for scan flops before placement and stitched into ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_reset", "u_ring_node.request_toggle"]
-reason = "ring reset flag and command toggle, each into a two-flop synchronizer on core_clk"
+from = ["u_ring_node.reset_overlap[31]", "u_ring_node.request_toggle"]
+reason = "cold reset flag and command toggle, each into a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
