@@ -115,6 +115,10 @@ twelve runs passed under the sign-off command at depth 8 (commit ``be16b5f``) an
 0.984). At depth 10, built locally with the default edited, the workload, ``credit_loop``,
 ``write_stream`` and ``random`` runs pass (``runs/rq_depth.rst``).
 
+Start-up holds both resets together for 60 ring cycles since commit ``5ce3dda``, which
+moves the random sequences: in the CI run of commit ``d9c96be`` ``bench_random_lookups_per_cycle`` reads
+1.059, and the other figures are unchanged.
+
 Coverage and mutants
 --------------------
 
@@ -164,6 +168,16 @@ change are of commit ``86561c6``, run from an export of the commit and so withou
      - 29 of 30 (96.7%)
      - 20 of 20
      - 16
+   * - first, top
+     - ``d9c96be`` (CI)
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - 7
+   * - first, bank
+     - ``d9c96be`` (CI)
+     - 30 of 30
+     - 20 of 20
+     - none
 
 The change to the descriptor buffers' head gate (``edae5fa``, the pop taken off the gate's
 enable and put on the head registers' load) was run through ``--only
@@ -171,6 +185,15 @@ lock,design,bench,coverage,mutants`` of ``mgr_top`` before it was committed: eve
 entry passed, coverage held, and the mutants check passed in the default draw. The second
 draw (``--seed 2``) on the same RTL caught 29 of 30 (96.7%) and 20 of 20 control mutants,
 with mutant 16 left, the clock gate enable stuck at 1 listed below.
+
+The longer start-up of ``5ce3dda`` let two mutants through that the random runs had
+caught: way 1's member bit of bank 2 taken as 1, and bit 2 of bank 0's status-memory row
+address stuck at 0. ``test=groups`` now sends a limited-member key and a full-member key to
+a limited group in each way of every bank, and one request to each of 18 groups per bank
+in a bucket and its eight one-bit neighbours, each with its own key, port, list row and
+MLID. A sweep of every row-address bit of the seven table memories, stuck at 0 and at 1, in
+each bank, made at run time in a local copy of the RTL, was caught 896 times of 896 by
+``test=groups``.
 
 Mutant 21 leaves the first stage of the ring reset synchronizer
 (``u_reset_distribution.u_ring_sync.first_stage``) without a reset, so ``ring_in_ready``
