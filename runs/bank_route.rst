@@ -457,3 +457,53 @@ from ``signoff/pending``) read::
 The figures are in ``runs/signoff.csv``. Slack through the memories rests on their
 typical-only model and is an estimate. The release's top was built on the clean run's bank,
 so this bank is not in release 1.0.
+
+Rebuild on the mended command crossing (``d9c96be``)
+----------------------------------------------------
+
+The bank was built from an empty folder on a new machine by ``make bank-final bank-views``
+with the RTL of ``5ce3dda`` (a command taken whole survives ring and core resets, the cold
+reset on a 32-cycle overlap of both, ``cpy_last`` and ``cpy_drop`` reset with ``cpy_valid``)
+and the views of ``1c740b2`` (``max_transition`` on every input). Synthesis gave 18,919
+cells (18,821 before; the 32-stage overlap register, its synchronizer and a different
+mapping). Detailed routing took 48 minutes on 8 threads beside other runs and ended with 0
+markers.
+
+The first sign-off run failed the crossings check on the renamed crossing
+(``u_ring_node.reset_overlap[31]`` into ``u_command_cross.u_cold_reset_sync``; the
+configuration still named ``ring_reset``) and the record check on three bench figures that
+the longer start-up moved. With the crossing listed (``d9c96be``), ``signoff run
+signoff/mgr_bank.toml --record`` read::
+
+    SIGNOFF PASS mgr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``56ddc82``
+     - ``d9c96be``
+   * - setup at SS, extracted
+     - +33.9 ps
+     - +33.1 ps
+   * - hold at FF
+     - +3.2 ps
+     - +3.2 ps
+   * - static drop
+     - 0.35%
+     - 0.35%
+   * - port skew
+     - 
+     - 32.8 ps
+   * - synthesized cells
+     - 18,821
+     - 18,919
+   * - power (workload activity)
+     - 40.7 mW
+     - 40.5 mW
+
+``runs/signoff.csv`` holds the new figures. The project's own checks on the final database
+and netlist pass: the floorplan check, SLVT at 12.0% (2,791 of 23,180 cells), the scan
+shift simulation on all five chains and the four-state reset simulation, whose power-up now
+holds both resets together for 56 ring cycles. Slack through the memories rests on their
+typical-only model and is an estimate.
