@@ -43,6 +43,10 @@ The memories have no layout in the kit, so their cells are empty in both streams
 timing comes from the fakeram's typical-only model, and every figure that depends on it is
 an estimate, marked (est.) below.
 
+The bank's Liberty gives every input pin, clocks included, the kit's input slew limit of
+320 ps at each corner (``max_transition``), so the chip's electrical check judges the edge
+that the chip's wiring delivers to each bank pin.
+
 Outline and pins
 ----------------
 
@@ -639,11 +643,11 @@ in the bank and 1.5% at the top, 2.0% in all.
      - 0.6 mW
      - as above
    * - bank power on the workload
-     - 40.6 mW, 34.4 mW of it in the memories (est.)
-     - first bank sign-off run, ``runs/bank_route.rst``
+     - 40.5 mW, 34.4 mW of it in the memories (est.)
+     - bank sign-off run, ``runs/bank_route.rst`` (``d9c96be``)
    * - bank static drop
-     - 0.35% VDD, 0.32% VSS, limit 0.5%
-     - bank sign-off run of ``make signoff``, ``runs/bank_route.rst`` (``a0c7ca3``)
+     - 0.35%, limit 0.5%
+     - as above
    * - top static drop
      - 1.57% VDD (11.0 mV in ``u_bank4``), 1.80% VSS (12.6 mV in ``u_bank6``), limit 1.5%
      - release 1.0, ``signoff --only ir``, fourth pass of ``runs/top_route.rst`` (``9faf02f``)
@@ -660,9 +664,11 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
-(``SIGNOFF PASS``); the figures of the top are from its tenth pass (post-route stages of
-``e0c1c3a`` and ``39d7d85``, ``runs/top_route.rst``). Release 1.0's views carry the older figures of that
-record's fourth pass.
+(``SIGNOFF PASS``, ``d9c96be``). No layout of the top on the current RTL has been signed off
+yet; the figures of the top are from its tenth pass (post-route stages of ``e0c1c3a`` and
+``39d7d85``, on the RTL before ``5ce3dda``, ``runs/top_route.rst``), whose bank pins were
+not judged for slew. Release 1.0's views carry the older figures of that record's fourth
+pass.
 
 .. list-table::
    :header-rows: 1
