@@ -149,3 +149,40 @@ about 1 h 40 min more (about 10 h 10 min with DRC).
 Bank, top stages and sign-off without DRC add up to about 5 h 15 min on this machine, with
 DRC (about 1 h 15 min) on top; the stages ran one after another but for the sign-off parts and the checks, so
 the top's detailed routes and the sign-off runs did not share the memory.
+
+Eleventh pass: stage times from an empty folder
+-----------------------------------------------
+
+The eleventh pass was built from an empty folder on a new machine, in parts, beside the
+bench's mutant runs and a CI trial: ``make bank-final bank-views`` (8 threads), then ``make
+TOP_THREADS=12 TOP_ROUTE_THREADS=14 top-final`` with the bank's sign-off run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - peak memory
+   * - bank: synthesis to GDS and views (detailed route 48 min, shared machine)
+     - 1 h 12 min
+     - 15.9 GB
+   * - bank: sign-off run (``-j 3``, beside the top)
+     - 34 min
+     - 
+   * - top: synthesis, floorplan, grid, placement
+     - 17 min
+     - 
+   * - top: clock stage and global route
+     - 56 min
+     - 
+   * - top: detailed route
+     - 1 h 04 min
+     - 20.8 GB
+   * - top: extraction, repair, global route, detailed route (59 min)
+     - 1 h 25 min
+     - 24.8 GB
+
+The threshold round (about 25 minutes in the tenth pass), the final stage, views, the top's
+sign-off run (about 28 minutes without DRC, 78 with it alone) and the own checks had not run
+when the session's time was up, so a whole ``make signoff`` with this chain comes to about
+seven hours.

@@ -7,10 +7,13 @@ timing is typical only. Area is standard-cell area with the utilization of the c
 records beside this file give each run's reports, cause and fix.
 
 The RTL was frozen at commit ``6ea27f8``, whose last change clears ``cpy_last`` and
-``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Two later changes
+``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Three later changes
 were asked for by reports: ``86561c6`` wires the banks' scan chains in the top's RTL (the
-equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' head gates
-(setup at those gates). The bank's RTL has not changed since ``6ea27f8``.
+equivalence check), ``edae5fa`` takes the pop off the descriptor buffers' head gates
+(setup at those gates), and ``5ce3dda`` keeps a bank's accepted command through ring and
+core resets and resets ``cpy_last`` and ``cpy_drop`` with ``cpy_valid`` (the bank's port
+rule at a core reset). The bank runs from ``d9c96be`` and the top's eleventh pass are on
+that RTL; the earlier rows are not.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +396,26 @@ equivalence check), and ``edae5fa`` takes the pop off the descriptor buffers' he
      - -1.6 (sign-off, SS), -0.8 (FF); -10.1 flat (SS), -6.8 (FF)
      - 0
      - 0 markers; DRC passes
+     - 
+     - ``top_route.rst``
+   * - bank
+     - rebuilt on the mended command crossing (``d9c96be``)
+     - GDS, views, sign-off run: SIGNOFF PASS
+     - +33.1 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 4,237 um\ :sup:`2`, 54.4%
+     - ``bank_route.rst``
+   * - top
+     - eleventh pass (``5ce3dda`` RTL, ``7e0ad9f`` flow, from an empty folder: one repair round, then the threshold round)
+     - repair's reroute (``6_eco``); threshold round running
+     - -53.2 (extracted, before the round)
+     - -13,546
+     - -26.7 (FF), -21.7 (SS), extracted
+     - 0
+     - 0 markers
      - 
      - ``top_route.rst``
 

@@ -18,21 +18,26 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
 
 ## What is signed off
 
-- `mgr_bank`: `SIGNOFF PASS` (build of `56ddc82` by `make signoff-bank` from an empty folder;
-  setup +33.9 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
-  runs/signoff.csv).
-- `mgr_top`: not signed off. Its tenth pass (post-route stages of `e0c1c3a` on the fifth pass's
-  routed database, then the clock repeater and the third threshold round of `39d7d85`, the
-  round rerun with `93780e6`'s re-aim of `core_clk`'s late banks; sign-off in parts, DRC alone)
-  passes every check of the sign-off command but three: `slack`
-  (setup -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
-  `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps) and `record` (written
-  by the first whole run that passes). The own checks pass except flat timing (setup -1.9 ps,
+- `mgr_bank`: `SIGNOFF PASS` on the current RTL (build of `d9c96be` by `make bank-final
+  bank-views` from an empty folder, then `signoff run signoff/mgr_bank.toml --record`;
+  setup +33.1 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
+  runs/signoff.csv). Its timing views carry the kit's 320 ps `max_transition` on every
+  input, so the top's electrical check judges the edge at the banks' pins.
+- `mgr_top`: not signed off, and no layout of the current RTL has been signed off. The
+  eleventh pass, the layout of the current RTL with the bank above, was built from an empty
+  folder through the repair round's reroute (`6_eco`: 0 router markers; extracted setup
+  -53.2 ps at SS, hold -21.7 ps at SS and -29.4 ps at FF, 11 slew pins at SS and none at a
+  bank pin), and its threshold round, final stage and sign-off have not run to the end
+  (runs/top_route.rst, "Eleventh pass").
+  The tenth pass, a layout of the RTL before `5ce3dda` (post-route stages of `e0c1c3a` on
+  the fifth pass's routed database, then the clock repeater and the third threshold round of
+  `39d7d85`, the round rerun with `93780e6`'s re-aim of `core_clk`'s late banks; sign-off in
+  parts, DRC alone), passed every check of the sign-off command but three: `slack` (setup
+  -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
+  `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps; the bank pins were
+  not judged then) and `record`. Its own checks passed except flat timing (setup -1.9 ps,
   hold -10.1 ps at SS and -6.8 ps at FF) and the clock levels of `core_clk` (64.8 ps against
-  50; `ring_clk` passes at 43.2 ps). The eighth pass read setup -5.0 ps, hold -13.5 ps at FF on
-  the `link_state` inputs, 5 slew pins, flat setup -31.1 ps and `ring_clk` levels 55.3 ps.
-  runs/top_route.rst, "Tenth pass", gives the run, its causes and the next step for each item;
-  the ninth pass (`3399d09`) was taken out of the flow (`df5c908`).
+  50). runs/top_route.rst gives both passes.
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -62,22 +67,24 @@ The hand-off views are written by `make handoff` from the build and read back by
 ## Targets and results
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
-through the fakeram macros rests on their typical-only model and is an estimate. The top's
-figures are the tenth pass's unless said otherwise.
+through the fakeram macros rests on their typical-only model and is an estimate. The bank's
+figures are of the current RTL. The top's are the tenth pass's unless said otherwise: a
+layout of the RTL before 5ce3dda, built by the longer post-route chain that runs at 93780e6;
+the eleventh pass, the layout of the current RTL, has not reached sign-off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the top's sign-off run, tenth pass, 39d7d85 |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, d9c96be |
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
-| bench coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, be16b5f; passes in CI and in the top's sign-off run, tenth pass |
-| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), in each of two draws | `signoff --only lock,design,bench,mutants`, default and `--seed 2`, 9664d7b (doc/verification.rst) |
-| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI trial of e680ba4 |
-| bank cells | about 18,000 | 18,821 synthesized at `RQ_DEPTH` 6 | bank sign-off run of `make signoff`, c8cb514 (runs/signoff.csv) |
+| bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, d9c96be; passes in CI of d9c96be |
+| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | CI of d9c96be, default draw (doc/verification.rst); `--seed 2` last run at 9664d7b |
+| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI of d9c96be and the bank's sign-off run |
+| bank cells | about 18,000 | 18,919 synthesized at `RQ_DEPTH` 6 | bank sign-off run, d9c96be (runs/signoff.csv) |
 | top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
-| bank setup and hold, routed | not negative in every mode and corner | +33.9 ps at SS, +3.2 ps at FF | bank sign-off run, f5ced3e and 56ddc82, `SIGNOFF PASS` (runs/bank_route.rst) |
+| bank setup and hold, routed | not negative in every mode and corner | +33.1 ps at SS, +3.2 ps at FF | bank sign-off run, d9c96be, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
-| bank static drop | at most 0.5% | 0.35% (VDD), 0.32% (VSS) | as above |
+| bank static drop | at most 0.5% | 0.35% | as above |
 | top setup and hold, routed | not negative in every mode and corner | setup -2.3 ps at SS (6 endpoints, `req0_valid` to a request slot's gate); hold -1.6 ps at SS (6), -0.8 ps at FF (2), passes at TT; the `link_state` inputs pass (the eighth pass: -5.0 ps, hold -13.5 ps at FF on them) | top sign-off run in parts, tenth pass, 39d7d85 (runs/top_route.rst); open |
 | flat timing across the levels | not negative | setup -1.9 ps at SS, hold -10.1 ps at SS and -6.8 ps at FF (the eighth pass: -31.1, -8.9, -9.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, tenth pass, 39d7d85; open |
 | clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 64.8 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
@@ -88,17 +95,21 @@ figures are the tenth pass's unless said otherwise.
 | top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
 | equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
 | bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 9.7%, top 8.3% (5,621 of 67,799 cells), both routed | scripts/check_slvt.tcl on the final databases, tenth pass, 39d7d85 |
+| SLVT share | at most 25% at each level | bank 12.0% (2,791 of 23,180 cells), top 8.3% (5,621 of 67,799 cells), both routed | scripts/check_slvt.tcl on the final databases: bank d9c96be, top tenth pass 39d7d85 |
 | channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists of both levels, tenth pass, 39d7d85 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists of both levels, tenth pass, 39d7d85 |
-| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, 56ddc82; signoff/pending |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists: bank d9c96be, top tenth pass 39d7d85 |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py`: bank's final netlist, d9c96be; the top's synthesized netlist with that bank, d9c96be (its final netlist in the tenth pass, 39d7d85) |
+| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, d9c96be; signoff/pending |
 
-The RTL was frozen at commit 6ea27f8, with two later changes, each named by the report that
+The RTL was frozen at commit 6ea27f8, with three later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
-check, and edae5fa takes the pop off the descriptor buffers' head gates, for the setup miss
-at those gates. Both are in every build from the fifth pass on. The passes of the top and
+check; edae5fa takes the pop off the descriptor buffers' head gates, for the setup miss
+at those gates; and 5ce3dda keeps a write or fence that a bank accepted through a ring
+reset, a core reset or both (a cold reset clears it only when both resets overlap for 32
+ring cycles, as at power-up), and resets `cpy_last` and `cpy_drop` with `cpy_valid`. The
+first two are in every build from the fifth pass on; the tenth pass predates 5ce3dda, whose
+layout is the eleventh pass. The passes of the top and
 their figures are in runs/runs.rst and runs/top_route.rst.
 
 
@@ -127,7 +138,10 @@ and mutant checks on both levels, the bank's flow through global placement, `sig
 test on a pin order file with one bus moved (`test-floorplan-order`). `make bank-final` and
 the top's targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`,
 `top-final`) build the flow stage by stage, each stage rerunning only when the content of
-its inputs changes.
+its inputs changes. After the route the top runs one repair with a full reroute (`6_eco`)
+and one threshold round on it (`6_vt3`). The tenth pass's longer chain (`6_vt`, `6_eco2`,
+`6_vt2`, `6_rep` with `flow/scripts/top_rep.tcl`, then `6_vt3` on `6_rep`) stays in the
+tree outside the build; it runs as a whole at commit 93780e6.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
 on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
@@ -139,7 +153,7 @@ which cover what the command does not measure:
 | `check-slvt` | `scripts/check_slvt.tcl` | SLVT share of each level, at most 25% |
 | `check-scan` | `scripts/scan_shift_sim.py` | a pattern shifted through every chain of the routed netlists (Verilator) |
 | `check-reset` | `scripts/reset_sim.py` | four-state reset of each domain in Icarus; no control output unknown after reset |
-| `check-flat` | `scripts/flat_timing.py` | flat timing of both netlists with extracted parasitics, each mode and corner, and each bank's boundary paths (`boundary_by_bank.csv`) |
+| `check-flat` | `scripts/flat_timing.py` | flat timing of both netlists with extracted parasitics, each mode and corner, each bank's boundary paths (`boundary_by_bank.csv`), and the slew of every pin against its Liberty limit, bank inputs included |
 | `check-clock-levels` | `scripts/flat_timing.py --clock-levels` | insertion delay and port-register skew across the levels |
 | `check-latency` | `scripts/check_latency.py` | the per-bank first-copy latency figures of the sign-off bench run |
 
