@@ -182,7 +182,8 @@ TOP_THREADS=12 TOP_ROUTE_THREADS=14 top-final`` with the bank's sign-off run bes
      - 1 h 25 min
      - 24.8 GB
 
-The threshold round (about 25 minutes in the tenth pass), the final stage, views, the top's
-sign-off run (about 28 minutes without DRC, 78 with it alone) and the own checks had not run
-when the session's time was up, so a whole ``make signoff`` with this chain comes to about
-seven hours.
+The threshold round took 19 minutes and the final stage and stream a few more
+(``top-final`` ended at 20:25, 4 h 06 min after the top's synthesis began). The top's views,
+its sign-off run (about 28 minutes without DRC, 78 with it alone) and the own checks had
+not run when the session's time was up, so a whole ``make signoff`` with this chain comes
+to about seven hours.

@@ -410,10 +410,10 @@ that RTL; the earlier rows are not.
      - ``bank_route.rst``
    * - top
      - eleventh pass (``5ce3dda`` RTL, ``7e0ad9f`` flow, from an empty folder: one repair round, then the threshold round)
-     - repair's reroute (``6_eco``); threshold round running
-     - -53.2 (extracted, before the round)
-     - -13,546
-     - -26.7 (FF), -21.7 (SS), extracted
+     - final database and stream; no sign-off run
+     - -18.5 (session, after the threshold round; -53.2 before it)
+     - 
+     - -5.5 (FF), -2.7 (SS), session
      - 0
      - 0 markers
      - 

@@ -25,10 +25,10 @@ north edges; the supply nets and the M8 and M9 straps are hidden.
   input, so the top's electrical check judges the edge at the banks' pins.
 - `mgr_top`: not signed off, and no layout of the current RTL has been signed off. The
   eleventh pass, the layout of the current RTL with the bank above, was built from an empty
-  folder through the repair round's reroute (`6_eco`: 0 router markers; extracted setup
-  -53.2 ps at SS, hold -21.7 ps at SS and -29.4 ps at FF, 11 slew pins at SS and none at a
-  bank pin), and its threshold round, final stage and sign-off have not run to the end
-  (runs/top_route.rst, "Eleventh pass").
+  folder to its final database (0 router markers after the repair round's reroute; after
+  the threshold round the session reads setup -18.5 ps at SS, hold -2.7 ps at SS and
+  -5.5 ps at FF, 5 slew pins at SS, none at a bank pin), but its sign-off run, DRC and the
+  own checks have not run (runs/top_route.rst, "Eleventh pass").
   The tenth pass, a layout of the RTL before `5ce3dda` (post-route stages of `e0c1c3a` on
   the fifth pass's routed database, then the clock repeater and the third threshold round of
   `39d7d85`, the round rerun with `93780e6`'s re-aim of `core_clk`'s late banks; sign-off in
