@@ -29,7 +29,13 @@ The sign-off command builds the bench with Verilator and runs it once per entry,
 at most twelve entries. An entry can name several tests separated by commas; each starts
 from its own power-up reset, and the run ends with ``BENCH PASS`` after the last. Each run
 has a watchdog. The sign-off bench may not reach inside the design, so the bank's own port
-rule is an assertion in ``rtl/mgr_bank.v``, which a failing run reports.
+rule (``cpy_last`` and ``cpy_drop`` only with ``cpy_valid``) is an assertion in
+``rtl/mgr_bank.v``, which a failing run reports. It is checked at the falling edge of
+``core_clk``, once a rising edge has written the bank's output registers. The sign-off's
+simulation of the top's netlist keeps the banks' RTL and starts every net at a random value,
+so the bank's clock can fall at time zero, before any register is written; the assertion is
+not judged at time zero in simulation (a ``SYNTHESIS`` switch inside the assertion, which
+synthesis removes in any case).
 
 .. list-table::
    :header-rows: 1

@@ -417,11 +417,11 @@ mgr_bank_header u_header (
     .cpy_count(cpy_count)
 );
 
-// port rule
-// checked at the falling edge, so every register has been written once since time zero
+// port rule, checked at the falling edge, so that every register has been written once since time zero; a
+// netlist simulation starts its nets at random, and its clock can fall at time zero, where nothing is checked
 always @(negedge core_clk) begin
     if (!cpy_valid) begin
-        assert (!cpy_last && !cpy_drop);
+        assert (`ifndef SYNTHESIS $time == 0 || `endif !cpy_last && !cpy_drop);
     end
 end
 
