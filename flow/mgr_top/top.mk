@@ -2,7 +2,10 @@ TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_DIR)/../..)
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_WORK ?= $(TOP_ROOT)/build/mgr_top
-TOP_THREADS ?= 6
+# Thread counts are part of the stage hashes, since a stage repeats exactly only on the same count.
+# The defaults are those of the eleventh pass's build, so that a plain make reproduces it; a make
+# with other counts builds those stages again.
+TOP_THREADS ?= 12
 
 TOP_RTL ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/design.json))
@@ -76,7 +79,7 @@ $(TOP_WORK)/route.hash: $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_images.t
 # Detailed routing is most of the top's run time, so it gets more threads than the other stages. The
 # count is given to its recipe alone: a target-specific variable would pass to the stages before it too,
 # and change their hashes.
-TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_THREADS ?= 14
 $(TOP_WORK)/droute.hash: $(TOP_SCRIPTS)/top_droute.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
