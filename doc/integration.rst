@@ -110,11 +110,11 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 703.4 to 784.5 ps (mean 736.9 ps); bank registers: banks 0, 1, 4 and 5 at means of 741.0 to 742.9 ps, banks 2, 3, 6 and 7 at 716.2 to 720.6 ps
-     - clock-level check (``make check-clock-levels``) on the final netlists of the tenth pass, ``39d7d85``
+     - top registers 745.3 to 795.3 ps (mean 772.5 ps); bank registers at means of 775.1 to 781.2 ps
+     - clock-level check (``make check-clock-levels``) on the final netlists of the eleventh pass, ``bb1c887``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
-     - top registers 531.5 to 564.7 ps (mean 549.1 ps); bank means 532.4 to 571.5 ps
+     - top registers 531.6 to 569.2 ps (mean 546.0 ps); bank means 550.7 to 566.5 ps
      - as above
    * - ``core_clk`` / ``ring_clk`` inside the bank
      - 
@@ -122,10 +122,9 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - bank views of ``56ddc82``
 
 The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
-Clocking). In the eighth pass the banks were re-aimed onto the top registers' mean; the tenth
-pass's reroute of every net moved their taps again, and its threshold round re-aimed the late
-banks: banks 0, 1, 4 and 5 now lie 4 to 6 ps after the top registers' mean, banks 2, 3, 6 and 7
-16 to 21 ps before it.
+Clocking). In the eleventh pass the eight banks' ``core_clk`` means lie 2.6 to 8.7 ps after
+the top registers' mean at SS, within 6.1 ps of each other; on ``ring_clk`` they lie 4.7 to
+20.5 ps after it.
 
 Resets
 ------
@@ -334,14 +333,11 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Flat timing of the tenth pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
-netlists of ``39d7d85``, both netlists with every bank's SPEF) gives the worst slack of each
+Flat timing of the eleventh pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
+netlists of ``bb1c887``, both netlists with every bank's SPEF) gives the worst slack of each
 bank's boundary paths over its groups (from the top, to the top, from other banks), with the
 group in parentheses. The bank netlist is the same at all eight placements, so the differences
-come from the top's wires and the clock arrival at each bank. After the tenth pass's reroute and
-its re-aim of the late banks, banks 2, 3, 6 and 7 lie about 20 to 27 ps earlier at SS than banks
-0, 1, 4 and 5 on ``core_clk`` (``runs/top_route.rst``), which gives setup to the top and hold from
-the top at those four banks, and takes it from hold to the top.
+come from the top's wires and the clock arrival at each bank.
 
 .. list-table::
    :header-rows: 1
@@ -354,171 +350,169 @@ the top at those four banks, and takes it from hold to the top.
    * - ``u_bank0``
      - func
      - slow
-     - +133.0 (from top)
-     - +81.5 (to top)
+     - +111.3 (from top)
+     - +90.6 (to top)
    * - ``u_bank0``
      - func
      - fast
-     - +295.2 (from top)
-     - +17.3 (from top)
+     - +262.0 (from top)
+     - +27.7 (from top)
    * - ``u_bank0``
      - shift
      - slow
-     - +5381.5 (from top)
-     - +81.5 (to top)
+     - +5263.7 (from top)
+     - +90.6 (to top)
    * - ``u_bank0``
      - shift
      - fast
-     - +5576.9 (from top)
-     - +17.3 (from top)
+     - +5492.5 (from top)
+     - +27.7 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - +92.5 (from top)
-     - +11.1 (to top)
+     - +122.5 (from top)
+     - -4.2 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +261.1 (from top)
-     - +6.0 (to top)
+     - +296.1 (from top)
+     - +3.1 (to top)
    * - ``u_bank1``
      - shift
      - slow
-     - +5530.5 (from top)
-     - +11.1 (to top)
+     - +5556.4 (from top)
+     - -4.2 (to top)
    * - ``u_bank1``
      - shift
      - fast
-     - +5690.7 (from top)
-     - +6.0 (to top)
+     - +5726.3 (from top)
+     - +3.1 (to top)
    * - ``u_bank2``
      - func
      - slow
-     - +55.7 (from top)
-     - -10.1 (to top)
+     - +13.0 (to top)
+     - -1.3 (to top)
    * - ``u_bank2``
      - func
      - fast
-     - +234.5 (from top)
-     - -6.1 (to top)
+     - +240.7 (from top)
+     - +15.8 (to top)
    * - ``u_bank2``
      - shift
      - slow
-     - +5493.7 (from top)
-     - -10.1 (to top)
+     - +5503.6 (from top)
+     - -1.3 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5664.1 (from top)
-     - -6.1 (to top)
+     - +5670.8 (from top)
+     - +15.8 (to top)
    * - ``u_bank3``
      - func
      - slow
-     - +36.9 (from top)
-     - +12.6 (to top)
+     - +33.2 (to top)
+     - +11.9 (to top)
    * - ``u_bank3``
      - func
      - fast
-     - +272.9 (from top)
-     - -2.2 (to top)
+     - +295.6 (from top)
+     - +10.3 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5557.8 (from top)
-     - +12.6 (to top)
+     - +5580.0 (from top)
+     - +11.9 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5702.5 (from top)
-     - -2.2 (to top)
+     - +5725.7 (from top)
+     - +10.3 (to top)
    * - ``u_bank4``
      - func
      - slow
-     - +59.0 (from top)
-     - +19.8 (to top)
+     - +47.1 (from top)
+     - +11.6 (to top)
    * - ``u_bank4``
      - func
      - fast
-     - +240.1 (from top)
-     - +7.9 (from top)
+     - +224.4 (from top)
+     - +8.3 (to top)
    * - ``u_bank4``
      - shift
      - slow
-     - +5372.6 (from top)
-     - +19.8 (to top)
+     - +5289.5 (from top)
+     - +11.6 (to top)
    * - ``u_bank4``
      - shift
      - fast
-     - +5572.2 (from top)
-     - +7.9 (from top)
+     - +5533.9 (from top)
+     - +8.3 (to top)
    * - ``u_bank5``
      - func
      - slow
-     - +93.2 (from top)
-     - +19.3 (to top)
+     - +47.6 (from top)
+     - -0.9 (to top)
    * - ``u_bank5``
      - func
      - fast
-     - +267.7 (from top)
-     - +5.2 (from top)
+     - +234.8 (from top)
+     - +3.4 (to top)
    * - ``u_bank5``
      - shift
      - slow
-     - +5531.3 (from top)
-     - +19.3 (to top)
+     - +5481.4 (from top)
+     - -0.9 (to top)
    * - ``u_bank5``
      - shift
      - fast
-     - +5697.4 (from top)
-     - +5.2 (from top)
+     - +5665.0 (from top)
+     - +3.4 (to top)
    * - ``u_bank6``
      - func
      - slow
-     - +33.2 (from top)
-     - -9.4 (to top)
+     - -20.5 (from top)
+     - +0.0 (to top)
    * - ``u_bank6``
      - func
      - fast
-     - +211.6 (from top)
-     - -3.0 (to top)
+     - +186.0 (from top)
+     - +14.5 (to top)
    * - ``u_bank6``
      - shift
      - slow
-     - +5471.2 (from top)
-     - -9.4 (to top)
+     - +5413.3 (from top)
+     - +0.0 (to top)
    * - ``u_bank6``
      - shift
      - fast
-     - +5641.3 (from top)
-     - -3.0 (to top)
+     - +5616.1 (from top)
+     - +14.5 (to top)
    * - ``u_bank7``
      - func
      - slow
-     - +25.5 (from top)
-     - +12.2 (to top)
+     - -33.9 (from top)
+     - -1.1 (to top)
    * - ``u_bank7``
      - func
      - fast
-     - +239.2 (from top)
-     - -6.8 (to top)
+     - +253.7 (from top)
+     - +10.1 (to top)
    * - ``u_bank7``
      - shift
      - slow
-     - +5336.9 (to top)
-     - +12.2 (to top)
+     - +5326.4 (to top)
+     - -1.1 (to top)
    * - ``u_bank7``
      - shift
      - fast
-     - +5588.9 (to top)
-     - -6.8 (to top)
+     - +5561.0 (to top)
+     - +10.1 (to top)
 
-Setup passes at every placement (the closest is the request crossbar's target into bank 7's
-``arrival_mgid``, +25.5 ps at SS). Hold to the top misses at banks 2, 3, 6
-and 7: their descriptor outputs into the response crossbar, -10.1 ps at SS at bank 2
-(``cpy_vcrc[14]`` into ``gen_buffer[2]``'s ``entry[40]``), -9.4 ps at SS at bank 6, and
--6.8, -6.1, -3.0 and -2.2 ps at FF at banks 7, 2, 6 and 3. The budgets above therefore do not
-yet hold at every placement; the causes and next steps are in ``runs/top_route.rst`` (tenth
-pass).
+Setup misses from the top into banks 7 and 6 at SS (-33.9 ps into ``u_bank7``'s
+``arrival_handle[2]``, -20.5 ps into ``u_bank6``), and hold misses to the top at banks 1, 2,
+5 and 7 at SS, by 0.9 to 4.2 ps (``u_bank1``'s ``cpy_slid[6]`` into the response crossbar's
+``middle_descriptor[136]``). The budgets above therefore do not yet hold at every placement;
+the causes and next steps are in ``runs/top_route.rst`` (eleventh pass).
 
 Latency by bank
 ---------------
@@ -535,9 +529,8 @@ bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycl
    * - ``u_bank0`` to ``u_bank7``
      - 12 each
 
-Run: the bench of the top's sign-off run of the tenth pass (commit ``39d7d85``, figures
-``first_copy_latency_bank0`` to ``_bank7``, ``make check-latency``), as of the run of commit
-``c8cb514`` before it.
+Run: the bench of the top's sign-off run of the eleventh pass (commit ``bb1c887``, figures
+``first_copy_latency_bank0`` to ``_bank7``, ``make check-latency``).
 
 Software
 --------
@@ -664,11 +657,10 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
-(``SIGNOFF PASS``, ``d9c96be``). No layout of the top on the current RTL has been signed off
-yet; the figures of the top are from its tenth pass (post-route stages of ``e0c1c3a`` and
-``39d7d85``, on the RTL before ``5ce3dda``, ``runs/top_route.rst``), whose bank pins were
-not judged for slew. Release 1.0's views carry the older figures of that record's fourth
-pass.
+(``SIGNOFF PASS``, layout of ``d9c96be``, run again at ``ff2455a``). The top's eleventh pass,
+the layout of the current RTL (``runs/top_route.rst``), does not yet: its figures below are
+from its sign-off run and the own checks on ``bb1c887``. Release 1.0's views carry the
+older figures of that record's fourth pass.
 
 .. list-table::
    :header-rows: 1
@@ -678,16 +670,16 @@ pass.
      - state
    * - top
      - slack
-     - setup -2.3 ps at SS (6 endpoints, ``req0_valid`` into a request slot's clock gate); hold -1.6 ps at SS (6 endpoints, request lane 1 into the request crossbar) and -0.8 ps at FF (2 endpoints, bank 7 into the response crossbar); TT hold passes; from the bank's views
+     - setup -18.1 ps at SS (27 endpoints, the ``link_state`` inputs into ``u_link_state``); hold -1.6 ps at SS (2 endpoints, request lane 1 into the request crossbar) and -8.6 ps at FF (21 scan-in pins between request slots); TT passes; from the bank's views
    * - top
      - electrical
-     - 4 pins over the 320 ps slew limit at SS (worst 365.4 ps), 3 at TT, 1 at FF
+     - 5 pins over the 320 ps slew limit at SS (worst 365.8 ps), 4 at TT and at FF; no bank pin over
+   * - top
+     - goals
+     - die 287,347 um2 against 287,200 (the bank two sites wider since ``5ce3dda``)
    * - top
      - flat timing
-     - setup -1.9 ps at SS (``req0_valid`` into a request slot's clock gate), hold -10.1 ps at SS and -6.8 ps at FF (banks 2, 3, 6 and 7 into the response crossbar)
-   * - top
-     - clock levels
-     - ``core_clk`` 64.8 ps against 50 ps at SS (the reset distribution into bank 3); ``ring_clk`` passes (43.2 ps)
+     - setup -33.9 ps at SS (into ``u_bank7``, -20.5 ps into ``u_bank6``), hold -4.2 ps at SS (bank 1 into the response crossbar) and -8.6 ps at FF (the scan-in pins above)
    * - top
      - record
      - the top has no passing run, and ``make signoff`` has not run in one go

@@ -507,3 +507,18 @@ and netlist pass: the floorplan check, SLVT at 12.0% (2,791 of 23,180 cells), th
 shift simulation on all five chains and the four-state reset simulation, whose power-up now
 holds both resets together for 56 ring cycles. Slack through the memories rests on their
 typical-only model and is an estimate.
+
+The port rule's assertion at time zero (``ff2455a``)
+----------------------------------------------------
+
+The top's sign-off run of the eleventh pass failed ``gatesim`` on this bank's RTL: the gate
+simulation of the top's netlist keeps the banks' RTL and starts every net at a random value,
+so a bank's ``core_clk`` fell at time zero from two of three random starts, and the port
+rule's assertion judged output registers that no edge had written. ``ff2455a`` leaves time
+zero out of the assertion in simulation, behind a ``SYNTHESIS`` switch inside the assertion
+itself. Synthesis reads the same tokens, and ``make bank-final bank-views`` reran only the
+synthesis stage, whose netlist came out byte-identical, so the layout of ``d9c96be`` stands.
+``signoff run signoff/mgr_bank.toml -j 6`` on it read ``SIGNOFF PASS mgr_bank: 29 passed``
+in 13 min 24 s, the record check passing on every figure of ``runs/signoff.csv``. The
+assertion still fails ``+test=core_reset,reset_edge`` on ``23ea2df``'s ``mgr_bank_header``
+(at 6,754 ns).

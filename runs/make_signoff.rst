@@ -183,7 +183,25 @@ TOP_THREADS=12 TOP_ROUTE_THREADS=14 top-final`` with the bank's sign-off run bes
      - 24.8 GB
 
 The threshold round took 19 minutes and the final stage and stream a few more
-(``top-final`` ended at 20:25, 4 h 06 min after the top's synthesis began). The top's views,
-its sign-off run (about 28 minutes without DRC, 78 with it alone) and the own checks had
-not run when the session's time was up, so a whole ``make signoff`` with this chain comes
-to about seven hours.
+(``top-final`` ended at 20:25, 4 h 06 min after the top's synthesis began). In the next
+session, on the same folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+   * - top: views (``make top-views``, one session a corner)
+     - 6 min
+   * - top: whole sign-off run (``-j 10``), DRC included, own checks beside it
+     - 61 min
+   * - top: own checks (floorplan, SLVT, scan, reset, flat timing, clock levels), beside the sign-off run
+     - 26 min
+   * - bank: synthesis again (``ff2455a``; netlist byte-identical, nothing after it rebuilt), sign-off run (``-j 6``)
+     - 1 min, 13 min
+   * - top: second whole sign-off run (``-j 14``)
+     - 49 min
+
+With the bank (1 h 12 min and 13 min of sign-off), the top's stages (4 h 06 min), its views
+and a sign-off run of about an hour, a whole ``make signoff`` with this chain comes to about
+6 h 40 min on this machine, the own checks beside the top's sign-off run.

@@ -410,14 +410,24 @@ that RTL; the earlier rows are not.
      - ``bank_route.rst``
    * - top
      - eleventh pass (``5ce3dda`` RTL, ``7e0ad9f`` flow, from an empty folder: one repair round, then the threshold round)
-     - final database and stream; no sign-off run
-     - -18.5 (session, after the threshold round; -53.2 before it)
-     - 
-     - -5.5 (FF), -2.7 (SS), session
+     - final database, views, sign-off run (``SIGNOFF FAIL``: slack, electrical, goals, record), own checks
+     - -18.1 (sign-off; -53.2 before the threshold round)
+     - -329 (sign-off)
+     - -8.6 (sign-off, FF), -1.6 (SS); -8.6 flat (FF), -4.2 (SS)
      - 0
-     - 0 markers
-     - 
+     - 0 markers; DRC passes
+     - 9,886 um\ :sup:`2` besides the banks
      - ``top_route.rst``
+   * - bank
+     - the port rule's assertion left out at time zero in simulation (``ff2455a``; synthesized netlist byte-identical, layout kept)
+     - sign-off run: SIGNOFF PASS
+     - +33.1 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 4,237 um\ :sup:`2`, 54.4%
+     - ``bank_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

@@ -12,32 +12,28 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the tenth pass (`39d7d85`, `make top-layout-picture`): the eight banks as
-outlines above and below the spine's cells and wiring, and the pins on the west, east and
-north edges; the supply nets and the M8 and M9 straps are hidden.
+The routed top of the eleventh pass (the flow of `7e0ad9f` on the bank of `d9c96be`, `make
+top-layout-picture`): the eight banks as outlines above and below the spine's cells and
+wiring, and the pins on the west, east and north edges; the supply nets and the M8 and M9
+straps are hidden.
 
 ## What is signed off
 
-- `mgr_bank`: `SIGNOFF PASS` on the current RTL (build of `d9c96be` by `make bank-final
-  bank-views` from an empty folder, then `signoff run signoff/mgr_bank.toml --record`;
-  setup +33.1 ps at SS, hold +3.2 ps at FF, static drop 0.35%; runs/bank_route.rst,
-  runs/signoff.csv). Its timing views carry the kit's 320 ps `max_transition` on every
-  input, so the top's electrical check judges the edge at the banks' pins.
-- `mgr_top`: not signed off, and no layout of the current RTL has been signed off. The
-  eleventh pass, the layout of the current RTL with the bank above, was built from an empty
-  folder to its final database (0 router markers after the repair round's reroute; after
-  the threshold round the session reads setup -18.5 ps at SS, hold -2.7 ps at SS and
-  -5.5 ps at FF, 5 slew pins at SS, none at a bank pin), but its sign-off run, DRC and the
-  own checks have not run (runs/top_route.rst, "Eleventh pass").
-  The tenth pass, a layout of the RTL before `5ce3dda` (post-route stages of `e0c1c3a` on
-  the fifth pass's routed database, then the clock repeater and the third threshold round of
-  `39d7d85`, the round rerun with `93780e6`'s re-aim of `core_clk`'s late banks; sign-off in
-  parts, DRC alone), passed every check of the sign-off command but three: `slack` (setup
-  -2.3 ps at SS on 6 endpoints, hold -1.6 ps at SS on 6 and -0.8 ps at FF on 2),
-  `electrical` (4 pins over the 320 ps slew limit at SS, worst 365.4 ps; the bank pins were
-  not judged then) and `record`. Its own checks passed except flat timing (setup -1.9 ps,
-  hold -10.1 ps at SS and -6.8 ps at FF) and the clock levels of `core_clk` (64.8 ps against
-  50). runs/top_route.rst gives both passes.
+- `mgr_bank`: `SIGNOFF PASS` on the current RTL (layout built by `make bank-final
+  bank-views` from an empty folder at `d9c96be`; sign-off run again at `ff2455a`, whose
+  change leaves the synthesized netlist byte-identical; setup +33.1 ps at SS, hold +3.2 ps
+  at FF, static drop 0.35%; runs/bank_route.rst, runs/signoff.csv). Its timing views carry
+  the kit's 320 ps `max_transition` on every input, so the top's electrical check judges
+  the edge at the banks' pins.
+- `mgr_top`: not signed off. The eleventh pass, the layout of the current RTL with the
+  bank above (built from an empty folder by the flow of `7e0ad9f`; sign-off run on
+  `bb1c887`), passes every check of the sign-off command but four: `slack` (setup -18.1 ps
+  at SS on 27 `link_state` endpoints; hold -1.6 ps at SS on 2 and -8.6 ps at FF on 21
+  scan-in pins), `electrical` (5 pins over the 320 ps slew limit at SS, worst 365.8 ps, none
+  at a bank pin), `goals` (die 287,347 um2 against 287,200, since the bank is two sites
+  wider) and `record`. Of the own checks, flat timing fails (setup -33.9 ps at SS, hold
+  -4.2 ps at SS and -8.6 ps at FF); clock levels, scan, reset, floorplan, SLVT share and
+  latency pass (runs/top_route.rst, "Eleventh pass").
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -67,40 +63,41 @@ The hand-off views are written by `make handoff` from the build and read back by
 ## Targets and results
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
-through the fakeram macros rests on their typical-only model and is an estimate. The bank's
-figures are of the current RTL. The top's are the tenth pass's unless said otherwise: a
-layout of the RTL before 5ce3dda, built by the longer post-route chain that runs at 93780e6;
-the eleventh pass, the layout of the current RTL, has not reached sign-off.
+through the fakeram macros rests on their typical-only model and is an estimate. Both
+levels' figures are of the current RTL: the bank's layout of d9c96be and the top's
+eleventh pass (flow of 7e0ad9f), signed off or checked on the commits named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, d9c96be |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, ff2455a |
 | copies per cycle | at least 2.0 | 2.000 | as above |
-| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` |
-| bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, d9c96be; passes in CI of d9c96be |
-| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | CI of d9c96be, default draw (doc/verification.rst); `--seed 2` last run at 9664d7b |
-| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | CI of d9c96be and the bank's sign-off run |
-| bank cells | about 18,000 | 18,919 synthesized at `RQ_DEPTH` 6 | bank sign-off run, d9c96be (runs/signoff.csv) |
-| top cells | about 17,500 (plan 21,000) | 46,827 besides the banks, 61% of them in the response crossbar | `make top-units`, 97c8632 (doc/spec.rst, Size) |
-| bank setup and hold, routed | not negative in every mode and corner | +33.1 ps at SS, +3.2 ps at FF | bank sign-off run, d9c96be, `SIGNOFF PASS` (runs/bank_route.rst) |
+| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` on the top's sign-off run, eleventh pass, bb1c887 |
+| bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, ff2455a |
+| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | top sign-off run, eleventh pass, bb1c887, default draw (doc/verification.rst); `--seed 2` last run at 9664d7b |
+| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | the bank's sign-off run, ff2455a |
+| bank cells | about 18,000 | 18,919 synthesized at `RQ_DEPTH` 6 | bank sign-off run, ff2455a (runs/signoff.csv) |
+| top cells | about 17,500 (plan 21,000) | 47,666 synthesized besides the banks; 46,827 at 97c8632, 61% of them in the response crossbar | top sign-off run, eleventh pass, bb1c887; `make top-units`, 97c8632 (doc/spec.rst, Size) |
+| bank setup and hold, routed | not negative in every mode and corner | +33.1 ps at SS, +3.2 ps at FF | bank sign-off run, ff2455a, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -2.3 ps at SS (6 endpoints, `req0_valid` to a request slot's gate); hold -1.6 ps at SS (6), -0.8 ps at FF (2), passes at TT; the `link_state` inputs pass (the eighth pass: -5.0 ps, hold -13.5 ps at FF on them) | top sign-off run in parts, tenth pass, 39d7d85 (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -1.9 ps at SS, hold -10.1 ps at SS and -6.8 ps at FF (the eighth pass: -31.1, -8.9, -9.3 ps) | `scripts/flat_timing.py` on the final netlists and SPEF, tenth pass, 39d7d85; open |
-| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 64.8 ps (fail; the eighth pass 43.4), ring_clk 43.2 ps (pass; the eighth pass 55.3) | `scripts/flat_timing.py --clock-levels`, tenth pass, 39d7d85; open |
-| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 32.8 ps at SS; pass (clocks check, every mode and corner) | top sign-off run in parts, tenth pass, 39d7d85 |
-| top slew, routed | at most 320 ps at SS | 4 pins over at SS, worst 365.4 ps (`wire25872/A`); 3 at TT, 1 at FF (the eighth pass: 5, worst 366.3 ps) | top sign-off run in parts, tenth pass, 39d7d85; open |
-| top routing and DRC | no marker | router 0 markers; DRC passes (no judged marker on 580 of 2,898 windows) | `signoff --only drc` on the final database, tenth pass, 39d7d85 |
-| top LVS | every n-well tapped, no short | passes | top sign-off run in parts, tenth pass, 39d7d85 |
-| top static drop | at most 1.5% | passes; drop map of an earlier build runs/mgr_top_drop.png | as above |
+| top setup and hold, routed | not negative in every mode and corner | setup -18.1 ps at SS (27 endpoints, TNS -0.329 ns, the `link_state` inputs); hold -1.6 ps at SS (2), -8.6 ps at FF (21 scan-in pins between request slots); the same in shift mode; passes at TT | top sign-off run, eleventh pass, bb1c887 (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -33.9 ps at SS (into `u_bank7`), hold -4.2 ps at SS and -8.6 ps at FF | `scripts/flat_timing.py` on the final netlists and SPEF, eleventh pass, bb1c887; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 47.0 ps, ring_clk 39.2 ps; pass | `scripts/flat_timing.py --clock-levels`, eleventh pass, bb1c887 |
+| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 27.3 ps at SS; pass (clocks check, every mode and corner) | top sign-off run, eleventh pass, bb1c887 |
+| top slew, routed | at most 320 ps at SS | 5 pins over at SS, worst 365.8 ps (`wire27333/A`); 4 at TT and at FF; no bank pin over | top sign-off run, eleventh pass, bb1c887; open |
+| top routing and DRC | no marker | router 0 markers; DRC passes (588 of 2,940 windows drawn) | top sign-off run, eleventh pass, bb1c887 |
+| top LVS | every n-well tapped, no short | passes | as above |
+| top static drop | at most 1.5% | 1.10% on VDD, 1.24% on VSS; drop map of an earlier build runs/mgr_top_drop.png | as above |
 | equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
-| bank starting utilization | 52% | 51.7% (54.6% routed) | floorplan check and sign-off run, 6ea27f8 |
-| SLVT share | at most 25% at each level | bank 12.0% (2,791 of 23,180 cells), top 8.3% (5,621 of 67,799 cells), both routed | scripts/check_slvt.tcl on the final databases: bank d9c96be, top tenth pass 39d7d85 |
-| channels between banks | at most 12 um | 10.04 um | floorplan check on the final top, 82fa8ae |
-| outlines | bank at 52%, top about 1.6:1 | bank 152.388 x 153.360 um, top 689.742 x 416.340 um (1.66:1) | bank sign-off run, top floorplan, 6ea27f8 |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists: bank d9c96be, top tenth pass 39d7d85 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py`: bank's final netlist, d9c96be; the top's synthesized netlist with that bank, d9c96be (its final netlist in the tenth pass, 39d7d85) |
-| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, d9c96be; signoff/pending |
+| gate simulation | the bench on both netlists, from three random starts and all ones | 24 of 24 | as above |
+| die area | at most 287,200 um2 | 287,347 um2 (the bank two sites wider); fail | as above; open |
+| bank starting utilization | 52% | 51.4% (54.4% routed) | floorplan check and sign-off run, ff2455a |
+| SLVT share | at most 25% at each level | bank 12.0%, top 9.0% (6,020 of 66,797 cells), both routed | scripts/check_slvt.tcl on the final databases, eleventh pass, bb1c887 |
+| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check on the final top, eleventh pass, bb1c887 |
+| outlines | bank at 52%, top about 1.6:1 | bank 152.496 x 153.360 um, top 690.174 x 416.340 um (1.66:1) | as above |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists: bank d9c96be, top eleventh pass, bb1c887 |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists: bank d9c96be, top eleventh pass, bb1c887 |
+| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, ff2455a; top sign-off run, eleventh pass, bb1c887; signoff/pending |
 
 The RTL was frozen at commit 6ea27f8, with three later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
@@ -109,7 +106,9 @@ at those gates; and 5ce3dda keeps a write or fence that a bank accepted through 
 reset, a core reset or both (a cold reset clears it only when both resets overlap for 32
 ring cycles, as at power-up), and resets `cpy_last` and `cpy_drop` with `cpy_valid`. The
 first two are in every build from the fifth pass on; the tenth pass predates 5ce3dda, whose
-layout is the eleventh pass. The passes of the top and
+layout is the eleventh pass. ff2455a leaves time zero out of the bank's port-rule assertion
+in simulation, for the top's gate simulation from random starts; synthesis sees the same
+code, and the bank's synthesized netlist is byte-identical. The passes of the top and
 their figures are in runs/runs.rst and runs/top_route.rst.
 
 
@@ -141,7 +140,10 @@ the top's targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`,
 its inputs changes. After the route the top runs one repair with a full reroute (`6_eco`)
 and one threshold round on it (`6_vt3`). The tenth pass's longer chain (`6_vt`, `6_eco2`,
 `6_vt2`, `6_rep` with `flow/scripts/top_rep.tcl`, then `6_vt3` on `6_rep`) stays in the
-tree outside the build; it runs as a whole at commit 93780e6.
+tree outside the build; it runs as a whole at commit 93780e6. The top's stages take their
+thread counts from `TOP_THREADS` (12) and `TOP_ROUTE_THREADS` (14, detailed routing and
+the repair round); the counts are part of each stage's hash, so a make with other counts
+builds those stages again, and the defaults are the ones the eleventh pass was built with.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
 on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
