@@ -205,3 +205,11 @@ session, on the same folder:
 With the bank (1 h 12 min and 13 min of sign-off), the top's stages (4 h 06 min), its views
 and a sign-off run of about an hour, a whole ``make signoff`` with this chain comes to about
 6 h 40 min on this machine, the own checks beside the top's sign-off run.
+
+Twice in that session a make without the thread variables (``make check-floorplan`` and the
+other own checks, then ``make handoff``) found the top's stage hashes written for 12 and 14
+threads, took the old defaults of 6 and 10, placed the top again and started its clock
+stage; both runs were stopped before the clock stage wrote its database. The placement was
+run again at 12 threads and gave the original's figures (WNS -82.150 ps, TNS -147.2 ps
+against ideal clocks), and the later stages' databases were kept. ``df8579b`` makes 12 and
+14 the defaults, and the own checks of this pass were run directly, outside make.
