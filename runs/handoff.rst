@@ -170,6 +170,77 @@ read-back's worst (``ring_out_data[2]``) is 18.6 ps below sign-off's; that diffe
 not traced. The arc from ``core_clk`` to ``desc0_valid`` in the top's Liberty reads 726.2
 ps at slow, 550.9 ps at typical and 450.0 ps at fast.
 
+Eleventh pass hand-off
+----------------------
+
+``make handoff`` on main at ``0f05efa`` (the eleventh pass: flow of ``7e0ad9f``, the bank of
+``d9c96be`` signed off again at ``ff2455a``) wrote 18 views of both levels from a clean tree
+after the top's sign-off run of ``bb1c887``, and ``make handoff-readback HANDOFF_THREADS=4``
+read every one back; both took 9 min 7 s::
+
+    hand-off of 0f05efa, written 2026-12-25 22:54:42 UTC, 18 views of mgr_bank, mgr_top
+    mgr_top gds 167,289,152 bytes, lef 159,688, liberty slow / typical / fast 637,524 / 635,056 / 634,781
+    mgr_top netlist 9,263,755, spef 120,503,293, sdc func 3,950, shift 2,326
+    pass  hand-off read-back, 18 views of mgr_bank, mgr_top
+
+The manifest dates the top's final database 22:43 UTC: its file was touched after the
+placement was run again at 12 threads (``make_signoff.rst``), its content being that of the
+final stage of 20:23. The bank's stream holds 176 cells, 152.496 x 153.360 um; the top's 258
+cells with ``mgr_top`` as the only top cell, 690.174 x 416.340 um, the memories' four cells
+empty. The arc from ``core_clk`` to ``desc0_valid`` of the test placement reads 1,018.5 ps at
+slow, 764.1 ps at typical and 618.9 ps at fast. OpenSTA timed the top's netlist, SPEF and SDC
+of each mode and corner against the sign-off run of ``bb1c887``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - func
+     - slow
+     - -18.1
+     - -18.1
+     - -1.5
+     - -1.6
+   * - func
+     - typical
+     - +135.0
+     - +132.8
+     - +3.1
+     - +3.0
+   * - func
+     - fast
+     - +207.9
+     - +209.2
+     - -8.6
+     - -8.6
+   * - shift
+     - slow
+     - +5,302.1
+     - +5,300.8
+     - +5.3
+     - -1.6
+   * - shift
+     - typical
+     - +5,447.0
+     - +5,437.1
+     - +9.4
+     - +3.0
+   * - shift
+     - fast
+     - +5,530.5
+     - +5,521.9
+     - -5.6
+     - -8.6
+
+Functional mode agrees within 2.2 ps on the same worst endpoints at SS and FF. Shift mode
+differs as in the earlier passes (sign-off's hold figures there equal its functional ones);
+not traced. The bank's read-back matched its sign-off figures within 1 ps in functional mode.
+
 Tenth pass hand-off
 -------------------
 

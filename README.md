@@ -48,7 +48,8 @@ signed off (the bank read `SIGNOFF OPEN` on one slew pin 2.8 ps over the limit, 
 no later release is declared until one `make signoff` from a clean checkout gives its figures.
 
 The hand-off views are written by `make handoff` from the build and read back by
-`make handoff-readback` (runs/handoff.rst, doc/integration.rst):
+`make handoff-readback` (runs/handoff.rst, doc/integration.rst); the eleventh pass's were
+written at 0f05efa and read back in full, the top not signed off:
 
 | view | bank | top | made by |
 |---|---|---|---|
