@@ -294,12 +294,20 @@ an open command.
 
 Neither reset alone can set the toggles at power-up, because each must keep an open
 command. The ring node therefore takes a cold reset when both resets have been seen
-together for 32 ring cycles: a 32-bit shift register fills with ones while both are
+together for 38 ring cycles: a 38-bit shift register fills with ones while both are
 asserted and empties when either is released, so it reaches a known state from any
 power-up contents. Its last stage clears ``request_toggle`` and, through a synchronizer,
-``seen_toggle``, and holds off ``command_valid`` while it lasts. Ring resets of 16 to 19
-cycles inside a core reset stay well under 32, and power-up holds both resets together for
-at least 48 ring cycles, so the cold reset lasts long enough for both toggles to settle.
+``seen_toggle``, and holds off ``command_valid`` while it lasts.
+
+The node sees both resets longer than they are held at the ports. Each is released through
+the top's synchronizer, the distribution stage and the bank's port register, and the core
+reset crosses to ``ring_clk`` through one more synchronizer, so an overlap of D ring cycles at
+the ports lasts between D and D + 5 ring edges at the node, depending on the phases of the
+two clocks and on a synchronizer taking an edge late. The cold reset therefore never starts
+for an overlap of less than 32 ring cycles at the ports and always starts for one of 38 or
+more. Ring resets of 16 to 19 cycles inside a core reset stay well under 32, and power-up holds
+both resets together for at least 48 ring cycles, so the cold reset lasts long enough for
+both toggles to settle.
 
 A write to one of the six lookup memories takes one cycle of them, and the lookup that
 meets it waits in the input buffer. A write to the MLID list is flagged a cycle ahead and

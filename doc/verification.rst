@@ -61,8 +61,8 @@ synthesis removes in any case).
    * - ``test=list_write``
      - MLID-list writes during 128-copy walks; ten walks take exactly 10 x 127 cycles plus one per write
      - 
-   * - ``test=fence,held_fence``
-     - the group update procedure with one port's credits held; a fence on every bank, idle and behind a held walk; then a fence behind 14 held lookups across a ring reset, which must keep busy set and hold off the list rewrite until the lookups have left with the old entries
+   * - ``test=fence,held_fence,overlap_fence``
+     - the group update procedure with one port's credits held; a fence on every bank, idle and behind a held walk; then a fence behind 14 held lookups across a ring reset, which must keep busy set and hold off the list rewrite until the lookups have left with the old entries; then such a fence with both resets low together, either first, for 31 to 31.95 ring cycles at the ports, which must keep it until it completes once after the core reset, and for 38 to 38.5, which must drop it
      - 
    * - ``test=link_down``
      - a waiting copy whose link goes down leaves as a drop with handle, count and ``last`` kept
@@ -70,8 +70,8 @@ synthesis removes in any case).
    * - ``test=core_reset,reset_edge``
      - ``rst_n`` alone in mid-traffic and inside a write stream; refused writes resent; a write and a lookup in the first cycle after release; VL queues holding slots across the reset; then ``rst_n`` in streams of one-copy lookups and drops to two banks, where the bank's port assertion (``cpy_last`` and ``cpy_drop`` 0 while ``cpy_valid`` is low) sees the reset edge
      - 
-   * - ``test=ring_reset,held_write``
-     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``; the release edge of ``ring_in_ready``; then a write held over a core reset with a ring reset inside it, which status must show busy until the write is performed once after the release
+   * - ``test=ring_reset,held_write,overlap_write``
+     - ``ring_rst_n`` alone in mid-frame and in a write stream while lookups run; a frame in the first cycle of ``ring_in_ready``; the release edge of ``ring_in_ready``; then a write held over a core reset with a ring reset inside it, which status must show busy until the write is performed once after the release; then the same with the resets low together for 31 to 31.95 ring cycles, which keeps the write, and for 38 to 38.5, which drops it and leaves the old bitmap
      - 
    * - ``test=write_stream``
      - one lookup per cycle to two banks while all their tables are written back to back

@@ -62,20 +62,23 @@ mgr_sync u_acknowledge_sync (
 wire busy = request_toggle != acknowledge_seen;
 
 // cold reset
-// both resets held together for 32 ring cycles, as at power-up, start the command handshake
-// afresh. a shift register rather than a counter, so it leaves an unknown power-up state
-// by itself. shorter overlaps keep a command that was taken, so it is performed after them.
-reg [31:0] reset_overlap;
+// both resets held together as at power-up start the command handshake afresh. a shift register
+// rather than a counter, so it leaves an unknown power-up state by itself. the resets reach this
+// node up to five ring cycles longer than they are held at the ports, so 38 edges here keep a
+// command through any overlap of less than 32 ring cycles at the ports.
+localparam COLD_RESET_EDGES = 38;
+
+reg [COLD_RESET_EDGES-1:0] reset_overlap;
 
 always @(posedge ring_clk) begin
     if (ring_reset && core_in_reset) begin
-        reset_overlap <= {reset_overlap[30:0], 1'b1};
+        reset_overlap <= {reset_overlap[COLD_RESET_EDGES-2:0], 1'b1};
     end else begin
-        reset_overlap <= 32'd0;
+        reset_overlap <= {COLD_RESET_EDGES{1'b0}};
     end
 end
 
-assign cold_reset = reset_overlap[31];
+assign cold_reset = reset_overlap[COLD_RESET_EDGES-1];
 
 // header decode
 wire [3:0] opcode = word[31:28];

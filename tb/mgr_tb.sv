@@ -10,6 +10,8 @@ module mgr_tb;
   logic         ring_clk;
   logic         rst_n;
   logic         ring_rst_n;
+  logic         ring_early_n;
+  wire          ring_reset_port_n = ring_rst_n & ring_early_n;
   logic [1:0]   req_valid;
   wire  [1:0]   req_ready;
   logic [127:0] req_mgid [2];
@@ -39,7 +41,7 @@ module mgr_tb;
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_rst_n),
+    .ring_rst_n       (ring_reset_port_n),
     .req0_valid       (req_valid[0]),
     .req0_ready       (req_ready[0]),
     .req0_mgid        (req_mgid[0]),
@@ -126,9 +128,16 @@ module mgr_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    bench.core_edge_time = $realtime;
     bench.core_edge(req_valid, req_ready, desc_valid, lane_descriptor(0), lane_descriptor(1), desc_credit_init,
                     link_state);
     rst_n <= bench.drive_rst_n;
+    if (bench.ring_fall_now) begin
+      ring_early_n <= 1'b0;
+      bench.ring_fall_now = 1'b0;
+    end else if (!ring_rst_n) begin
+      ring_early_n <= 1'b1;
+    end
     link_state <= bench.drive_link;
     for (int lane = 0; lane < 2; lane++) begin
       req_valid[lane] <= bench.drive_valid[lane];
@@ -143,6 +152,7 @@ module mgr_tb;
   end
 
   always @(posedge ring_clk) begin
+    bench.ring_edge_time = $realtime;
     bench.ring_edge(ring_in_ready, ring_out_valid, ring_out_data);
     ring_in_valid <= bench.ring_next_valid;
     ring_in_data <= bench.ring_next_data;
@@ -150,16 +160,28 @@ module mgr_tb;
   end
 
   // The ring reset moves at falling edges, so its release is clear of the synchronizer's recovery
-  // window and is taken at the next rising edge.
+  // window and is taken at the next rising edge. The overlap tests can also pull the port low at
+  // a core edge (ring_early_n), which only the asynchronous assertion sees. It is held there until
+  // ring_rst_n has followed at the next falling edge.
   always @(negedge ring_clk)
     ring_rst_n <= bench.drive_ring_rst_n;
+
+  // port times of the reset edges
+  always @(negedge rst_n)
+    bench.rst_n_fell_at = $realtime;
+
+  always @(negedge ring_reset_port_n)
+    bench.ring_rst_n_fell_at = $realtime;
+
+  always @(posedge ring_reset_port_n)
+    bench.ring_rst_n_rose_at = $realtime;
 
   // run length of each test, added up over the tests of a run
 
   function automatic real limit_of(input string name);
     case (name)
       "workload", "credit_loop", "list_write", "write_stream": return 20000.0;
-      "groups", "fence", "core_reset", "ring_reset", "table_race": return 40000.0;
+      "groups", "fence", "core_reset", "ring_reset", "table_race", "overlap_fence": return 40000.0;
       "random": return 100000.0;
       default: return 15000.0;
     endcase
@@ -176,6 +198,7 @@ module mgr_tb;
     bench = new;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    ring_early_n = 1'b1;
     req_valid = 2'b00;
     for (int lane = 0; lane < 2; lane++) begin
       req_mgid[lane] = '0;

@@ -173,6 +173,14 @@ package mgr_tb_pkg;
     longint ring_fall_cycle;
     longint ring_rise_cycle;
     bit     ring_ready_pending;
+    bit     ring_fall_now;
+
+    // port times of the reset edges, in ns
+    real    core_edge_time;
+    real    ring_edge_time;
+    real    rst_n_fell_at;
+    real    ring_rst_n_fell_at;
+    real    ring_rst_n_rose_at;
 
     bit           link_update;
     logic [127:0] link_next;
@@ -1095,6 +1103,16 @@ package mgr_tb_pkg;
         core_reset_end();
         drive_rst_n = 1'b1;
         core_reset_request = 0;
+      end
+
+      // ring reset falling at this core edge
+      if (ring_reset_request == 3 && !ring_reset_on) begin
+        ring_reset_on = 1'b1;
+        ring_fall_cycle = ring_cycle;
+        drive_ring_rst_n = 1'b0;
+        ring_fall_now = 1'b1;
+        ring_reset_cut();
+        ring_reset_request = 0;
       end
 
       if (link_update) begin
@@ -2597,26 +2615,17 @@ package mgr_tb_pkg;
 
     // write held through a core reset and a ring reset inside it
 
-    task test_held_write();
-      int bank;
-      int bucket;
-      int group;
-      int id;
+    // A bitmap write is sent alone, and rst_n falls one ring cycle after its last word reaches the
+    // bank's node. The node passes the command to the core side one edge after it holds that word,
+    // so the bank's core reset is in place a few core cycles before the command arrives.
+
+    task write_into_core_reset(int bank, int bucket, int group, logic [127:0] bitmap, output int id,
+                               output bit taken);
       int ticket;
       longint last_enter;
-      logic [31:0] status;
-      bank = random_below(8);
-      bucket = free_bucket(bank);
-      group = new_group(bank, bucket, 0, one_port(20 + bank), -1);
-      ensure_port(bank, 90 + bank);
-      commit_and_flush();
-      wait_cycles(20);
-      directed(0, plain_request(group), one_port(20 + bank), 1'b0);
-
-      // new bitmap, sent alone
-      groups[group].bitmap = one_port(90 + bank);
-      image[bank][TABLE_BITMAP0][bucket] = groups[group].bitmap;
-      id = queue_write(bank, TABLE_BITMAP0, bucket, groups[group].bitmap, 1'b1);
+      groups[group].bitmap = bitmap;
+      image[bank][TABLE_BITMAP0][bucket] = bitmap;
+      id = queue_write(bank, TABLE_BITMAP0, bucket, bitmap, 1'b1);
       ticket = writes[id].frame;
       while (frames[ticket].state == FRAME_QUEUED || frames[ticket].state == FRAME_SENDING)
         @(ring_tick);
@@ -2626,19 +2635,51 @@ package mgr_tb_pkg;
           last_enter = in_flight[index].enter;
       if (last_enter < 0)
         fail("bench: the last word of the bitmap write is not on the ring");
-
-      // The last word reaches the bank's node two edges per ring position after it enters, and
-      // the node passes the command to the core side one edge after it holds that word. rst_n
-      // falls one ring cycle after the word reaches the node, so the bank's core reset is in
-      // place a few core cycles before the command arrives.
       while (ring_cycle < last_enter + 2 * position_of_bank(bank) + 1)
         @(ring_tick);
       core_reset_request = 1;
       wait_frame(ticket, 200);
-      if (frames[ticket].state != FRAME_RETURNED || frames[ticket].result != RESULT_ACCEPTED) begin
+      taken = frames[ticket].state == FRAME_RETURNED && frames[ticket].result == RESULT_ACCEPTED;
+      if (!taken)
         fail($sformatf("bench: bank %0d did not take the bitmap write before its core reset", bank));
+    endtask
+
+    // rst_n released 100 cycles on, then the bank idle and a lookup of the group
+
+    task release_held_write(int bank, int group, int id, bit kept);
+      logic [31:0] status;
+      wait_cycles(100);
+      core_reset_request = 2;
+      while (core_reset_on)
+        @(core_tick);
+      wait_cycles(300);
+      ring_status(bank, status);
+      if (status[0])
+        fail($sformatf("bank %0d still busy 300 cycles after its core domain left reset", bank));
+      if (kept && writes[id].state != WRITE_CONFIRMED)
+        fail("bench: the held bitmap write was not confirmed");
+      directed(1, plain_request(group), groups[group].bitmap, 1'b0);
+    endtask
+
+    task test_held_write();
+      int bank;
+      int bucket;
+      int group;
+      int id;
+      bit taken;
+      logic [31:0] status;
+      bank = random_below(8);
+      bucket = free_bucket(bank);
+      group = new_group(bank, bucket, 0, one_port(20 + bank), -1);
+      ensure_port(bank, 90 + bank);
+      commit_and_flush();
+      wait_cycles(20);
+      directed(0, plain_request(group), one_port(20 + bank), 1'b0);
+
+      // new bitmap, taken just as rst_n falls
+      write_into_core_reset(bank, bucket, group, one_port(90 + bank), id, taken);
+      if (!taken)
         return;
-      end
 
       // ring reset shortly after the frame is back, well short of a cold reset
       wait_ring_cycles(2);
@@ -2648,17 +2689,31 @@ package mgr_tb_pkg;
         fail($sformatf("status %08h of bank %0d after the ring reset, with its write held in core reset, not busy and core reset",
                        status, bank));
 
-      wait_cycles(100);
-      core_reset_request = 2;
-      while (core_reset_on)
+      release_held_write(bank, group, id, 1'b1);
+    endtask
+
+    // 14 one-copy lookups of a group whose port has no credits
+
+    task hold_lookups(int lane, int bank, int group, int port, ref int waiting [$], output bit taken);
+      longint accepted_before;
+      longint start;
+      accepted_before = accepted_total;
+      for (int index = 0; index < 14; index++)
+        waiting.push_back(send(lane, plain_request(group)));
+      start = cycle;
+      taken = 1'b1;
+      while (accepted_total - accepted_before < 14) begin
         @(core_tick);
-      wait_cycles(300);
-      ring_status(bank, status);
-      if (status[0])
-        fail($sformatf("bank %0d still busy 300 cycles after its core domain left reset", bank));
-      if (writes[id].state != WRITE_CONFIRMED)
-        fail("bench: the held bitmap write was not confirmed");
-      directed(1, plain_request(group), one_port(90 + bank), 1'b0);
+        if (cycle - start > 400) begin
+          fail($sformatf("bench: bank %0d took %0d of 14 lookups", bank, accepted_total - accepted_before));
+          taken = 1'b0;
+          return;
+        end
+      end
+      wait_cycles(100);
+      foreach (waiting[index])
+        if (records[waiting[index]].started)
+          fail($sformatf("bench: a copy to port %0d left without a credit", port));
     endtask
 
     // fence waiting on held lookups through a ring reset, port 33 without credits
@@ -2671,8 +2726,7 @@ package mgr_tb_pkg;
       int row;
       int id;
       int waiting [$];
-      longint accepted_before;
-      longint start;
+      bit taken;
       logic [31:0] status;
       logic [15:0] old_entry;
       logic [15:0] new_entry;
@@ -2691,21 +2745,9 @@ package mgr_tb_pkg;
       wait_cycles(20);
 
       // ten copies fill the descriptor buffer and four wait in the bank
-      accepted_before = accepted_total;
-      for (int index = 0; index < 14; index++)
-        waiting.push_back(send(0, plain_request(group)));
-      start = cycle;
-      while (accepted_total - accepted_before < 14) begin
-        @(core_tick);
-        if (cycle - start > 400) begin
-          fail($sformatf("bench: bank %0d took %0d of 14 lookups", bank, accepted_total - accepted_before));
-          return;
-        end
-      end
-      wait_cycles(100);
-      foreach (waiting[index])
-        if (records[waiting[index]].started)
-          fail("bench: a copy to port 33 left without a credit");
+      hold_lookups(0, bank, group, 33, waiting, taken);
+      if (!taken)
+        return;
 
       // invalidate, fence
       groups[group].valid = 1'b0;
@@ -2752,6 +2794,234 @@ package mgr_tb_pkg;
           fail($sformatf("copy %0d of 14 behind the fence carries DLID %04h%0s, not %04h from before the rewrite", index,
                          got.lrh[47:32], got.lrh[47:32] == new_entry ? " of the rewritten row" : "", old_entry));
       end
+    endtask
+
+    // Both resets low together at the ports for lowest to highest ring cycles, with one of them
+    // already low. The second falls at a core edge picked so that ring_rst_n, released at a
+    // falling ring edge, ends the overlap in range. Equal bounds after rst_n give a whole number
+    // of cycles with ring_rst_n falling at a ring edge as well. rst_n stays low.
+    task overlap_resets(input bit ring_first, input real lowest, input real highest, output real overlap);
+      longint release_edge;
+      real fall_at;
+      int tries;
+      overlap = 0.0;
+
+      // second reset
+      if (!ring_first && lowest == highest) begin
+        ring_reset_request = 1;
+        while (!ring_reset_on)
+          @(ring_tick);
+        release_edge = ring_fall_cycle + longint'(lowest);
+      end else begin
+        tries = 0;
+        forever begin
+          @(core_tick);
+          fall_at = core_edge_time + core_period;
+          release_edge = ring_cycle + longint'($ceil((5.0 * lowest + fall_at - ring_edge_time - 2.5) / 5.0 - 0.0001));
+          overlap = (ring_edge_time + 5.0 * real'(release_edge - ring_cycle) + 2.5 - fall_at) / 5.0;
+          if (overlap <= highest)
+            break;
+          tries++;
+          if (tries > 12) begin
+            fail($sformatf("bench: no core edge gives an overlap of %0.2f to %0.2f ring cycles", lowest, highest));
+            return;
+          end
+        end
+        if (ring_first)
+          core_reset_request = 1;
+        else
+          ring_reset_request = 3;
+        wait_cycles(1);
+      end
+
+      // release, then the overlap as seen at the ports
+      while (ring_cycle < release_edge - 1)
+        @(ring_tick);
+      ring_reset_request = 2;
+      while (ring_reset_on)
+        @(ring_tick);
+      wait_ring_cycles(1);
+      if (!core_reset_on || ring_rst_n_rose_at < ring_rst_n_fell_at) begin
+        fail("bench: the resets were not low together at the release of ring_rst_n");
+        return;
+      end
+      overlap = (ring_rst_n_rose_at - (rst_n_fell_at > ring_rst_n_fell_at ? rst_n_fell_at : ring_rst_n_fell_at)) / 5.0;
+      if (overlap < lowest - 0.001 || overlap > highest + 0.001)
+        fail($sformatf("bench: both resets low for %0.3f ring cycles, not %0.2f to %0.2f", overlap, lowest, highest));
+    endtask
+
+    // status once ring_in_ready is back, with rst_n still low
+
+    task status_after_overlap(int bank, string command, bit kept, real overlap);
+      logic [31:0] status;
+      while (ring_ready_pending || !ring_in_ready)
+        @(ring_tick);
+      ring_status(bank, status);
+      if (kept && (!status[0] || !status[1]))
+        fail($sformatf("status %08h of bank %0d after both resets for %0.3f ring cycles, %s kept, not busy and core reset",
+                       status, bank, overlap, command));
+      if (!kept && (status[0] || !status[1]))
+        fail($sformatf("status %08h of bank %0d after both resets for %0.3f ring cycles, %s dropped, not idle and core reset",
+                       status, bank, overlap, command));
+    endtask
+
+    // fence behind 14 held lookups through both resets, port 40 + round without credits
+
+    task overlap_fence_round(input int round, input bit ring_first, input real lowest, input real highest);
+      int bank;
+      int port;
+      int group;
+      int waiting [$];
+      bit taken;
+      real lead;
+      real overlap;
+      bit kept;
+      logic [31:0] status;
+      bank = random_below(8);
+      port = 40 + round;
+      group = new_group(bank, free_bucket(bank), 0, one_port(port), -1);
+      commit_and_flush();
+      wait_cycles(20);
+      kept = highest < 32.0;
+
+      for (int pass = 0; pass < 2; pass++) begin
+        // ten copies fill the descriptor buffer and four wait in the bank
+        waiting.delete();
+        hold_lookups(pass, bank, group, port, waiting, taken);
+        if (!taken)
+          return;
+        ring_fence(bank);
+        ring_status(bank, status);
+        if (!status[0])
+          fail($sformatf("fence of bank %0d completed while its lookups wait on port %0d", bank, port));
+        if (pass == 1)
+          break;
+
+        // both resets, one of them first
+        if (ring_first) begin
+          ring_reset_request = 1;
+          while (!ring_reset_on)
+            @(ring_tick);
+          wait_ring_cycles(3 + random_below(4));
+        end else begin
+          core_reset_request = 1;
+          while (!core_reset_on)
+            @(core_tick);
+          wait_cycles(4 + random_below(8));
+        end
+        overlap_resets(ring_first, lowest, highest, overlap);
+        if (ring_first)
+          lead = (rst_n_fell_at - ring_rst_n_fell_at) / 5.0;
+        else
+          lead = (ring_rst_n_fell_at - rst_n_fell_at) / core_period;
+        $display("%s: bank %0d, %0s first by %0.2f of its cycles, both resets low for %0.3f ring cycles", test_name,
+                 bank, ring_first ? "ring_rst_n" : "rst_n", lead, overlap);
+        if (ring_first ? lead < 2.0 || lead > 8.0 : lead < 5.0 || lead > 25.0)
+          fail($sformatf("bench: the second reset fell %0.2f cycles after the first", lead));
+
+        // status after the ring reset, with rst_n still low
+        status_after_overlap(bank, "fence", kept, overlap);
+        wait_cycles(100);
+        ring_status(bank, status);
+        if (status[0] != kept)
+          fail($sformatf("status of bank %0d shows busy %0d 100 cycles later, still in core reset", bank, status[0]));
+
+        // The lookups were lost in the core reset, so a kept fence completes once the bank
+        // leaves reset. Busy set again later would mean a second completion.
+        core_reset_request = 2;
+        while (core_reset_on)
+          @(core_tick);
+        if (kept)
+          wait_bank_idle(bank, 400);
+        wait_cycles(300);
+        ring_status(bank, status);
+        if (status[0])
+          fail($sformatf("bank %0d busy 300 cycles after its core domain left reset, fence %0s", bank,
+                         kept ? "kept" : "dropped"));
+      end
+
+      // a new fence waits for the new lookups
+      vl_withhold[port] = 1'b0;
+      wait_bank_idle(bank, 400);
+      wait_requests_done(2000);
+      foreach (waiting[index])
+        if (records[waiting[index]].seen.size() != 1)
+          fail($sformatf("request %04h behind the fence gave %0d descriptors", waiting[index],
+                         records[waiting[index]].seen.size()));
+    endtask
+
+    task test_overlap_fence();
+      overlap_fence_round(0, 1'b0, 31.0, 31.0);
+      overlap_fence_round(1, 1'b0, 31.2, 31.45);
+      overlap_fence_round(2, 1'b0, 31.7, 31.95);
+      overlap_fence_round(3, 1'b1, 31.2, 31.45);
+      overlap_fence_round(4, 1'b1, 31.45, 31.7);
+      overlap_fence_round(5, 1'b1, 31.7, 31.95);
+      overlap_fence_round(6, 1'b0, 38.0, 38.0);
+      overlap_fence_round(7, 1'b0, 38.3, 38.5);
+      overlap_fence_round(8, 1'b1, 38.0, 38.2);
+      overlap_fence_round(9, 1'b1, 38.3, 38.5);
+    endtask
+
+    // write held over a core reset with the ring reset overlapping it, ports 24 + round and
+    // 96 + round
+
+    task overlap_write_round(input int round, input real lowest, input real highest);
+      int bank;
+      int bucket;
+      int group;
+      int id;
+      bit taken;
+      real overlap;
+      bit kept;
+      logic [127:0] old_bitmap;
+      logic [127:0] new_bitmap;
+      bank = random_below(8);
+      bucket = free_bucket(bank);
+      old_bitmap = one_port(24 + round);
+      new_bitmap = one_port(96 + round);
+      group = new_group(bank, bucket, 0, old_bitmap, -1);
+      ensure_port(bank, 96 + round);
+      commit_and_flush();
+      wait_cycles(20);
+      directed(0, plain_request(group), old_bitmap, 1'b0);
+      kept = highest < 32.0;
+
+      // new bitmap, taken just as rst_n falls
+      write_into_core_reset(bank, bucket, group, new_bitmap, id, taken);
+      if (!taken)
+        return;
+
+      overlap_resets(1'b0, lowest, highest, overlap);
+      $display("%s: bank %0d, both resets low for %0.3f ring cycles", test_name, bank, overlap);
+
+      // a dropped write is never performed, so software keeps the old bitmap
+      if (!kept) begin
+        writes[id].state = WRITE_DROPPED;
+        accepted_count[bank]--;
+        for (int index = unsettled.size() - 1; index >= 0; index--)
+          if (unsettled[index] == id)
+            unsettled.delete(index);
+        groups[group].bitmap = old_bitmap;
+        image[bank][TABLE_BITMAP0][bucket] = old_bitmap;
+      end
+
+      status_after_overlap(bank, "write", kept, overlap);
+
+      release_held_write(bank, group, id, kept);
+
+      // the next write to the bank is taken and performed
+      groups[group].bitmap = groups[group].bitmap == new_bitmap ? old_bitmap : new_bitmap;
+      stage(bank, TABLE_BITMAP0, bucket, groups[group].bitmap);
+      commit_and_flush();
+      directed(0, plain_request(group), groups[group].bitmap, 1'b0);
+    endtask
+
+    task test_overlap_write();
+      overlap_write_round(0, 31.0, 31.0);
+      overlap_write_round(1, 31.7, 31.95);
+      overlap_write_round(2, 38.0, 38.0);
+      overlap_write_round(3, 38.3, 38.5);
     endtask
 
     // core reset while two banks send one-copy descriptors and drops in every cycle
@@ -3278,6 +3548,12 @@ package mgr_tb_pkg;
       ring_fall_cycle = 0;
       ring_rise_cycle = 0;
       ring_ready_pending = 1'b0;
+      ring_fall_now = 1'b0;
+      core_edge_time = 0.0;
+      ring_edge_time = 0.0;
+      rst_n_fell_at = 0.0;
+      ring_rst_n_fell_at = 0.0;
+      ring_rst_n_rose_at = 0.0;
       link_update = 1'b0;
       link_next = '1;
       frame_total = 0;
@@ -3379,6 +3655,11 @@ package mgr_tb_pkg;
           vl_configure(16, DRAIN_AT_ONCE, 0);
           vl_withhold[33] = 1'b1;
         end
+        "overlap_fence": begin
+          vl_configure(16, DRAIN_AT_ONCE, 0);
+          for (int port = 40; port < 50; port++)
+            vl_withhold[port] = 1'b1;
+        end
         "core_reset": begin
           vl_configure(6, DRAIN_RANDOM, 35);
           vl_withhold[120] = 1'b1;
@@ -3412,6 +3693,8 @@ package mgr_tb_pkg;
         "held_write": test_held_write();
         "held_fence": test_held_fence();
         "reset_edge": test_reset_edge();
+        "overlap_fence": test_overlap_fence();
+        "overlap_write": test_overlap_write();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
