@@ -50,8 +50,8 @@ that the chip's wiring delivers to each bank pin.
 Outline and pins
 ----------------
 
-The top is 689.742 x 416.340 um. The banks stand in two rows of four, 152.388 x 153.360 um
-each, with 10.044 um channels, a 20.034 um west strip and a 30.024 um east strip. The spine
+The top is 689.688 x 416.340 um. The banks stand in two rows of four, 152.496 x 153.360 um
+each, with 10.044 um channels, a 20.034 um west strip and a 29.538 um east strip. The spine
 between the rows runs from y = 157.41 to 246.78 um, and a 16.2 um strip lies along the north
 edge. Banks 0 to 3 form the north row and are mirrored about the x axis, so every bank's
 pin edge faces the spine.

@@ -515,9 +515,9 @@ Top
      - about 970 horizontal wires at the cut between columns 2 and 3 (two request lanes of 183 bits, six copy buses of 89 bits, credits and resets); M4 and M6 give 36.5 horizontal tracks per um, so 90 um holds them at 30% of those tracks
    * - die
      - about 660 x 400 um (1.65:1)
-     - four banks, three channels, a 20 um west strip and a 30 um east strip; two banks, the spine, a 16 um north strip and a 4 um south margin
+     - four banks, three channels, a 20 um west strip and a 29.5 um east strip; two banks, the spine, a 16 um north strip and a 4 um south margin
 
-With that bank the die is 689.742 x 416.340 um (1.66:1), with channels of 10.03 to 10.08 um
+With that bank the die is 689.688 x 416.340 um (287,144 um2, 1.66:1), with channels of 10.03 to 10.08 um
 and a spine of 89.4 um.
 
 The north row is mirrored about the x axis, as the bank's pin order file gives, so every

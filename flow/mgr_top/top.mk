@@ -187,9 +187,11 @@ $(TOP_WORK)/6_rep.spef: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_rep.odb
 	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_rep openroad -threads $(TOP_THREADS) -no_splash -exit \
 	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_rep_extract.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/logs/6_rep_extract.log; exit 1; }
-# The build runs one repair with its reroute (6_eco) and then this round. The longer chain of the tenth
-# pass (6_vt, 6_eco2, 6_vt2, 6_rep, each repair with a reroute of about an hour) stays above and is
-# built by name only, since the whole of it does not fit one working session on this machine.
+# The build runs one repair with its reroute (6_eco) and then this round. The repair takes in what the
+# tenth pass's later stages added (clock repeaters on long branches, slew buffers on long nets, hold
+# buffers on scan hops), so that one reroute serves. The tenth pass's chain (6_vt, 6_eco2, 6_vt2,
+# 6_rep, each repair with a reroute of about an hour) stays above and is built by name only, since the
+# whole of it does not fit one working session on this machine.
 $(TOP_WORK)/6_eco.spef: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_eco.odb
 	@echo openroad top_extract.tcl, 6_eco
 	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco openroad -threads $(TOP_THREADS) -no_splash -exit \

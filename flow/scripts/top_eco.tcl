@@ -53,6 +53,15 @@ if {$balance} {
   eco_reaim_banks core_clk $bank_slow_view $chain_delays
 }
 
+# clock repeaters on long register-tree branches, after the balance
+# The eleventh pass's link_state registers, whose inputs missed setup by 18.1 ps at sign-off, hang
+# below a branch of 40.8 ps of wire at FF on the route's wires; branches are taken from 40 ps.
+set added $reports/${stage}_added.rpt
+close [open $added w]
+if {$balance} {
+  eco_clock_repeaters $added 40.0
+}
+
 # The hold margin covers the change that the reroute below makes to the extracted figures: with 5 ps,
 # 27 link_state inputs missed by up to 5.5 ps at sign-off.
 # Setup is repaired at every endpoint here: the stages before repair only the worst endpoint
@@ -64,11 +73,16 @@ if {$balance} {
 # Long nets are buffered ahead of repair_design, on the pins that the extraction shows over the limit:
 # repair_design reads each net that it edits without wires, and in the build of 8a3cf3e it left no
 # violation that it could see while 44 pins read over the limit after the reroute.
+# The reroute lengthened some long nets: five pins under the limit on the route's wires read up to
+# 374 ps after it (wire27333/A, eleventh pass). Nets are therefore split from 280 ps here.
+set_max_transition 280 [current_design]
 eco_split_long_nets $reports/${stage}_slew.rpt BUFx6f_ASAP7_75t_L
+set_max_transition 320 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_crit_vt_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 12
+eco_scan_hold_buffers $added 30 BUFx2_ASAP7_75t_R
 
 # Only new and resized cells may move: the rest are locked while they are legalized, so that the router
 # has only their nets to redo.

@@ -495,3 +495,134 @@ proc eco_reaim_banks {clock bank_view delays {tolerance 4}} {
   }
   return [list $removed $swapped]
 }
+
+# clock repeaters
+# A branch of a register tree whose wire is most of its delay keeps that delay at FF while the cells
+# around it get faster, so its registers drift late against the mean at FF alone. A repeater midway on
+# each such branch takes a share of the wire at both corners. A net is taken when it is a branch that
+# clock tree synthesis built (clknet_*, so no trunk, bank tap or balance chain moves), its wire delay
+# from driver to the farthest load exceeds wire_ps at FF, its loads are all buffers and it spans more
+# than least_um. Returns the repeaters' names.
+proc eco_clock_repeaters {report {wire_ps 60.0} {least_um 100.0} {cell BUFx12_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isBlock]} continue
+    if {[catch {eco_corner_arrivals "[$driver_inst getName]/[[$driver getMTerm] getName]"} at_driver]} continue
+    set loads {}
+    set clean 1
+    set wire_fast 0.0
+    set wire_slow 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        set clean 0
+        break
+      }
+      set at_load [eco_corner_arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set fast [expr {[dict get $at_load fast] - [dict get $at_driver fast]}]
+      if {$fast > $wire_fast} {
+        set wire_fast $fast
+        set wire_slow [expr {[dict get $at_load slow] - [dict get $at_driver slow]}]
+      }
+      lappend loads $iterm
+    }
+    if {!$clean || [llength $loads] == 0 || $wire_fast < $wire_ps} continue
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+    if {$span < $least_um} continue
+    lappend candidates [list $net $driver_inst $loads $wire_fast $wire_slow $span]
+  }
+
+  set inserted {}
+  foreach item $candidates {
+    lassign $item net driver_inst loads wire_fast wire_slow span
+    set xs 0.0
+    set ys 0.0
+    set names {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set count [llength $loads]
+    lassign [$driver_inst getLocation] dx dy
+    set x [expr {($dx + $xs / $count) / 2000.0}]
+    set y [expr {($dy + $ys / $count) / 2000.0}]
+    set name [$net getName]
+    set repeater clock_repeater_[llength $inserted]
+    insert_buffer -buffer_cell $cell -net $name -load_pins $names -location [list $x $y] \
+      -buffer_name $repeater -net_name ${repeater}_net
+    # the resizer appends a number to the names given, so the repeater is read back from the loads
+    set new_net [[lindex $loads 0] getNet]
+    set new_inst [[$new_net getFirstOutput] getInst]
+    if {[$new_inst getName] eq [$driver_inst getName] || [[$new_inst getMaster] getName] ne $cell} {
+      error "eco: no repeater found on the loads of $name"
+    }
+    lappend inserted [$new_inst getName]
+    set line [format "clock repeater: net %s (driver %s, %d loads, %.1f um), wire %.1f ps at FF and %.1f ps at SS; %s at (%.1f, %.1f) um" \
+      $name [$driver_inst getName] $count $span $wire_fast $wire_slow [$new_inst getName] $x $y]
+    puts "eco: $line"
+    set out [open $report a]
+    puts $out $line
+    close $out
+  }
+  if {[llength $inserted] == 0} {
+    set out [open $report a]
+    puts $out "clock repeater: no branch over $wire_ps ps of wire at FF"
+    close $out
+  }
+  return $inserted
+}
+
+# scan hold between clock branches
+# A scan input fed from a flop on another leaf of the tree sees the skew between the two branches, and
+# the reroute after the repair moves that skew by up to 25 ps. Such hops get a hold buffer ahead of the
+# scan input until the timer reads margin_ps of hold slack, on top of the repair's own margin. Hops
+# within one leaf keep their skew through the reroute and are left to the repair.
+proc eco_scan_hold_buffers {report margin_ps cell {rounds 3}} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd min
+    set hops {}
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm SI]
+      set net [$input getNet]
+      if {$net eq "NULL"} continue
+      set source [$net getFirstOutput]
+      while {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+        set upstream [[[$source getInst] findITerm A] getNet]
+        set source [expr {$upstream eq "NULL" ? "NULL" : [$upstream getFirstOutput]}]
+      }
+      if {$source eq "NULL" || ![string match SDF* [[[$source getInst] getMaster] getName]]} continue
+      if {[[[$source getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} continue
+      set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+      if {$slack eq "INF" || $slack >= $margin_ps} continue
+      lappend hops [list $inst $net]
+    }
+    if {[llength $hops] == 0} break
+    foreach hop $hops {
+      lassign $hop inst net
+      lassign [$inst getLocation] x y
+      incr total
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list [$inst getName]/SI] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name scan_hold_$total -net_name scan_hold_net_$total
+    }
+    set line "scan hold: round $round, [llength $hops] hops between leaves under $margin_ps ps, $total buffers in all"
+    puts "eco: $line"
+    set out [open $report a]
+    puts $out $line
+    close $out
+  }
+  return $total
+}

@@ -55,7 +55,7 @@ puts "spine: $crossing_wires wires across the column 2/3 cut, height $spine um"
 set site_width 0.054
 set channel [snap 10.0 $site_width]
 set west_strip [snap 20.0 $site_width]
-set east_strip [snap 30.0 $site_width]
+set east_strip [snap 29.5 $site_width]
 set north_strip [snap 16.0 $row_height]
 set south_margin [snap 4.0 $row_height]
 

@@ -10,12 +10,9 @@
 # cell could. The data paths are then evened by threshold swaps on the new extraction (6_vt3,
 # flow/scripts/top_vt3.tcl).
 #
-# A net is taken when it is a branch of a register tree that clock tree synthesis built (clknet_*, so
-# no trunk, bank tap or balance chain moves), its wire delay from driver to the farthest load exceeds
-# wire_ps at FF, its loads are all clock buffers and it spans more than least_um. On the eighth pass's
+# The nets are chosen by eco_clock_repeaters (flow/scripts/top_eco_lib.tcl). On the eighth pass's
 # database one net qualifies: clknet_5_26_0_core_clk_input_regs, 67.4 ps at FF and 67.8 ps at SS over
 # 142 um to seven leaf buffers of the link state's port registers (the next, clknet_5_15_0, has 30 ps).
-# The repeater is placed at the midpoint between the driver and its loads' centre.
 #
 # The eighth pass's two slew pins that a threshold cannot mend (wire25868/A and wire25852/A at the far
 # ends of long nets whose drivers are of the fastest threshold already) get buffers on their nets, with
@@ -59,87 +56,16 @@ proc rep_note {report text} {
   close $out
 }
 
-set wire_ps 60.0
-set least_um 100.0
-set repeater_cell BUFx12_ASAP7_75t_L
-sta::worst_slack_cmd max
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set driver_inst [$driver getInst]
-  if {[[$driver_inst getMaster] isBlock]} continue
-  set driver_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"
-  if {[catch {eco_corner_arrivals $driver_pin} at_driver]} continue
-  set loads {}
-  set clean 1
-  set wire_fast 0.0
-  set wire_slow 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![string match BUF* [$master getName]]} {
-      set clean 0
-      break
-    }
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set at_load [eco_corner_arrivals $pin]
-    set fast [expr {[dict get $at_load fast] - [dict get $at_driver fast]}]
-    if {$fast > $wire_fast} {
-      set wire_fast $fast
-      set wire_slow [expr {[dict get $at_load slow] - [dict get $at_driver slow]}]
-    }
-    lappend loads $iterm
-  }
-  if {!$clean || [llength $loads] == 0 || $wire_fast < $wire_ps} continue
-  set box [$net getTermBBox]
-  set span [expr {([$box dx] + [$box dy]) / 1000.0}]
-  if {$span < $least_um} continue
-  lappend candidates [list $net $driver_inst $loads $wire_fast $wire_slow $span]
-}
-
 # the cells before the changes, by name
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-set inserted {}
-set touched {}
-foreach item $candidates {
-  lassign $item net driver_inst loads wire_fast wire_slow span
-  set xs 0.0
-  set ys 0.0
-  set names {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set count [llength $loads]
-  lassign [$driver_inst getLocation] dx dy
-  set x [expr {($dx + $xs / $count) / 2000.0}]
-  set y [expr {($dy + $ys / $count) / 2000.0}]
-  set name [$net getName]
-  set repeater clock_repeater_[llength $inserted]
-  insert_buffer -buffer_cell $repeater_cell -net $name -load_pins $names -location [list $x $y] \
-    -buffer_name $repeater -net_name ${repeater}_net
-  # the names that the resizer gave are read back from the loads' new net
-  set new_net [[lindex $loads 0] getNet]
-  set new_inst [[$new_net getFirstOutput] getInst]
-  if {[$new_inst getName] eq [$driver_inst getName] || [[$new_inst getMaster] getName] ne $repeater_cell} {
-    error "rep: no repeater found on the loads of $name"
-  }
-  lappend inserted [$new_inst getName]
-  lappend touched $name [$new_net getName]
-  rep_note $report [format "net %s (driver %s, %d loads, %.1f um): wire %.1f ps at FF, %.1f ps at SS; %s (net %s) at (%.1f, %.1f) um" \
-    $name [$driver_inst getName] $count $span $wire_fast $wire_slow [$new_inst getName] [$new_net getName] $x $y]
-}
+set inserted [eco_clock_repeaters $report]
 if {[llength $inserted] == 0} {
   error "rep: no clock net qualifies"
 }
+set touched {}
 
 # slew buffers on the long nets over the limit at SS, on the extracted wires
 set slew_buffers [eco_split_long_nets $::env(TOP_WORK)/reports/${stage}_slew.rpt BUFx6f_ASAP7_75t_L]
