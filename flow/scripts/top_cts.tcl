@@ -140,6 +140,7 @@ puts "balance: $::balance_count delay buffers"
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
+top_bank_margin
 
 foreach clock {core_clk ring_clk} {
   foreach iterm [concat [[$block findNet $clock] getITerms] [[$block findNet ${clock}_input] getITerms]] {

@@ -12,6 +12,7 @@ set stage [expr {[info exists ::env(TOP_ECO_STAGE)] ? $::env(TOP_ECO_STAGE) : "6
 set balance [expr {[info exists ::env(TOP_ECO_BALANCE)] ? $::env(TOP_ECO_BALANCE) : 1}]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/$source.odb
+top_bank_margin
 set block [ord::get_db_block]
 rename_net_named_cells
 set reports $::env(TOP_WORK)/reports

@@ -41,3 +41,19 @@ proc rename_net_named_cells {} {
     }
   }
 }
+
+# paths into the banks
+# The banks' timing views leave out the 5% derate on the bank's own paths and the edge at the pin
+# (their checks are scalars): flat timing of the eleventh pass read the path into u_bank7's
+# lkp_handle[2] at -33.9 ps at SS where the views gave +9.0 ps. The repairing stages time the banks'
+# core_clk checks with 40 ps more setup uncertainty than the SDC's 28 ps, so that they aim at the flat
+# figure. Sign-off and the views keep the SDC alone.
+proc top_bank_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match mgr_bank* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/core_clk]
+    }
+  }
+  set_clock_uncertainty -setup [expr {28 + 40}] $pins
+}

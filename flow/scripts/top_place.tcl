@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] top_load.tcl]
 load_top $::env(TOP_WORK)/3_pdn.odb
+top_bank_margin
 source [file join [file dirname [info script]] top_scan.tcl]
 
 # port buffers

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] top_load.tcl]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/5_cts.odb
+top_bank_margin
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

@@ -38,6 +38,7 @@ set source [expr {[info exists ::env(TOP_VT_SOURCE)] ? $::env(TOP_VT_SOURCE) : "
 set stage [expr {[info exists ::env(TOP_VT_STAGE)] ? $::env(TOP_VT_STAGE) : "6_vt3"}]
 set ::clock_tree_built 1
 load_top $::env(TOP_WORK)/$source.odb
+top_bank_margin
 set block [ord::get_db_block]
 rename_net_named_cells
 foreach corner {slow fast} {
