@@ -70,7 +70,7 @@ reason = "flops are swapped for scan flops before placement and stitched into ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.reset_overlap[31]", "u_ring_node.request_toggle"]
+from = ["u_ring_node.reset_overlap[37]", "u_ring_node.request_toggle"]
 reason = "cold reset flag and command toggle, each into a two-flop synchronizer on core_clk"
 
 [[crossing]]
