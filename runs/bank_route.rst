@@ -522,3 +522,54 @@ synthesis stage, whose netlist came out byte-identical, so the layout of ``d9c96
 in 13 min 24 s, the record check passing on every figure of ``runs/signoff.csv``. The
 assertion still fails ``+test=core_reset,reset_edge`` on ``23ea2df``'s ``mgr_bank_header``
 (at 6,754 ns).
+
+Rebuild on the 38-edge cold reset (``5671548``)
+-----------------------------------------------
+
+``83efb7c`` lengthens the ring node's cold-reset register from 32 to 38 stages, so that an
+overlap of both resets shorter than 32 ring cycles at the ports keeps an accepted command.
+The bank was built again from synthesis by ``make bank-final bank-views`` (8 threads, 47
+minutes, detailed route 33 minutes, 0 markers, 0 antenna violations). Synthesis gave 18,848
+cells; the outline is unchanged (cells 3,717 um\ :sup:`2`, core 150.336 x 151.200 um), and
+the abstract came out byte-identical to the previous one. The clock stage inserted 1,486
+hold buffers and the global route stage 56.
+
+The first sign-off run was stopped a few minutes in: ``signoff/mgr_bank.toml`` still named
+``reset_overlap[31]`` as the cold reset's crossing, which is no longer the register's last
+stage. With ``reset_overlap[37]`` (``5671548``), ``signoff run signoff/mgr_bank.toml -j 3
+--record`` beside the top's placement read, in 24 minutes::
+
+    SIGNOFF PASS mgr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ff2455a``
+     - ``5671548``
+   * - setup at SS, extracted
+     - +33.1 ps
+     - +47.5 ps
+   * - hold at FF
+     - +3.2 ps
+     - +4.2 ps
+   * - static drop
+     - 0.35%
+     - 0.35%
+   * - port skew
+     - 32.8 ps
+     - 42.2 ps
+   * - synthesized cells
+     - 18,919
+     - 18,848
+   * - power (workload activity)
+     - 40.5 mW
+     - 40.5 mW
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+
+The own checks on the final database and netlist pass: the floorplan check (starting
+utilization 51.7%), SLVT at 10.4% (2,405 of 23,157 cells), the scan shift simulation on all
+five chains (6,681 flops) and the four-state reset simulation. Slack through the memories
+rests on their typical-only model and is an estimate.

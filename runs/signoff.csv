@@ -16,16 +16,16 @@ mgr_bank,bench_random_lookups_per_cycle,1.059
 mgr_bank,bench_workload_end_ns,4890.4
 mgr_bank,bench_workload_start_ns,2536.9
 mgr_bank,bench_write_stream_lookups_per_cycle,0.986
-mgr_bank,cell_area_um2,4237.11
+mgr_bank,cell_area_um2,4301.14
 mgr_bank,core_area_um2,22730.8
 mgr_bank,die_area_um2,23386.8
 mgr_bank,excepted_endpoints,3624
 mgr_bank,exceptions,10
-mgr_bank,hold_slack_ns,0.003216
+mgr_bank,hold_slack_ns,0.004186
 mgr_bank,max_delays_ns,0.941
 mgr_bank,period_ns,0.941
-mgr_bank,power_mw,40.5482
-mgr_bank,setup_slack_ns,0.033081
-mgr_bank,synth_cells,18919
-mgr_bank,timed_endpoints,28722
-mgr_bank,wire_length_um,254397
+mgr_bank,power_mw,40.5232
+mgr_bank,setup_slack_ns,0.04752
+mgr_bank,synth_cells,18848
+mgr_bank,timed_endpoints,28746
+mgr_bank,wire_length_um,255733
