@@ -500,19 +500,25 @@ proc eco_reaim_banks {clock bank_view delays {tolerance 4}} {
 # A branch of a register tree whose wire is most of its delay keeps that delay at FF while the cells
 # around it get faster, so its registers drift late against the mean at FF alone. A repeater midway on
 # each such branch takes a share of the wire at both corners. A net is taken when it is a branch that
-# clock tree synthesis built (clknet_*, so no trunk, bank tap or balance chain moves), its wire delay
-# from driver to the farthest load exceeds wire_ps at FF, its loads are all buffers and it spans more
-# than least_um. Returns the repeaters' names.
+# clock tree synthesis built (clknet_*, or the output of a buffer that its wire repair put on such a
+# net, so no trunk, bank tap or balance chain moves), its wire delay from driver to the farthest load
+# exceeds wire_ps at FF, its loads are all buffers and it spans more than least_um. Returns the
+# repeaters' names.
 proc eco_clock_repeaters {report {wire_ps 60.0} {least_um 100.0} {cell BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set candidates {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_inst [$driver getInst]
     if {[[$driver_inst getMaster] isBlock]} continue
+    if {![string match clknet_* [$net getName]]} {
+      set input [$driver_inst findITerm A]
+      if {![regexp {^(wire|max_length)[0-9]+$} [$driver_inst getName]] || $input eq "NULL" ||
+          [$input getNet] eq "NULL" || ![string match clknet_* [[$input getNet] getName]]} continue
+    }
     if {[catch {eco_corner_arrivals "[$driver_inst getName]/[[$driver getMTerm] getName]"} at_driver]} continue
     set loads {}
     set clean 1
