@@ -194,6 +194,14 @@ netlist instantiates ``mgr_bank``, whose netlist, SPEF and Liberty are in the ba
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``constraints/``
 
+The Liberty views carry no on-chip variation inside their level. OpenROAD's timing model
+leaves out the SDC's 5% derate on the level's own paths, and its setup and hold checks at
+the inputs are single values, whatever the edge at the pin. A path into a bank through its
+view can therefore read some 40 ps better than the same path in flat timing (43 ps on the
+worst path into ``u_bank7`` in the eleventh pass), and the top's flow times the banks'
+``core_clk`` checks with 40 ps more setup uncertainty while it repairs. A chip that times
+the top through its own view should allow as much at the top's inputs.
+
 The kit has one set of extraction rules, so each level has one SPEF, and it serves the
 slow, typical and fast corners alike. The constraints source the sign-off command's
 ``sdc.tcl`` for the mean clock arrival that the port budgets count from, so they must be

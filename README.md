@@ -103,13 +103,15 @@ eleventh pass (flow of 7e0ad9f), signed off or checked on the commits named.
 The RTL was frozen at commit 6ea27f8, with three later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
 check; edae5fa takes the pop off the descriptor buffers' head gates, for the setup miss
-at those gates; and 5ce3dda keeps a write or fence that a bank accepted through a ring
-reset, a core reset or both (a cold reset clears it only when both resets overlap for 32
-ring cycles, as at power-up), and resets `cpy_last` and `cpy_drop` with `cpy_valid`. The
-first two are in every build from the fifth pass on; the tenth pass predates 5ce3dda, whose
-layout is the eleventh pass. ff2455a leaves time zero out of the bank's port-rule assertion
-in simulation, for the top's gate simulation from random starts; synthesis sees the same
-code, and the bank's synthesized netlist is byte-identical. The passes of the top and
+at those gates; 5ce3dda keeps a write or fence that a bank accepted through a ring reset,
+a core reset or both, and resets `cpy_last` and `cpy_drop` with `cpy_valid`; and 83efb7c
+starts the cold reset after 38 ring edges of both resets at the bank, so that an overlap of
+less than 32 ring cycles at the ports always keeps the command (one of 38 or more, as at
+power-up, always clears it). The first two are in every build from the fifth pass on; the
+tenth pass predates 5ce3dda, the eleventh pass predates 83efb7c. ff2455a leaves time zero
+out of the bank's port-rule assertion in simulation, for the top's gate simulation from
+random starts; synthesis sees the same code, and the bank's synthesized netlist is
+byte-identical. The passes of the top and
 their figures are in runs/runs.rst and runs/top_route.rst.
 
 
