@@ -110,11 +110,11 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 745.3 to 795.3 ps (mean 772.5 ps); bank registers at means of 775.1 to 781.2 ps
-     - clock-level check (``make check-clock-levels``) on the final netlists of the eleventh pass, ``bb1c887``
+     - top registers 675.5 to 745.3 ps (mean 699.8 ps); bank registers at means of 687.6 to 709.1 ps
+     - clock-level check (``make check-clock-levels``) on the final netlists of the twelfth pass, ``837845a``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
-     - top registers 531.6 to 569.2 ps (mean 546.0 ps); bank means 550.7 to 566.5 ps
+     - top registers 526.7 to 567.3 ps (mean 545.1 ps); bank means 563.1 to 582.4 ps
      - as above
    * - ``core_clk`` / ``ring_clk`` inside the bank
      - 
@@ -122,9 +122,10 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - bank views of ``56ddc82``
 
 The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
-Clocking). In the eleventh pass the eight banks' ``core_clk`` means lie 2.6 to 8.7 ps after
-the top registers' mean at SS, within 6.1 ps of each other; on ``ring_clk`` they lie 4.7 to
-20.5 ps after it.
+Clocking). In the twelfth pass the eight banks' ``core_clk`` means lie from 12.2 ps before
+to 9.3 ps after the top registers' mean at SS, and the clock-level check fails at 56.3 ps
+against 50 (banks 2, 3 and 6 are early); on ``ring_clk`` they lie 18.0 to 37.3 ps after it,
+and that check fails at 72.0 ps.
 
 Resets
 ------
@@ -342,8 +343,8 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Flat timing of the eleventh pass (``boundary_by_bank.csv`` of ``make check-flat`` on the final
-netlists of ``bb1c887``, both netlists with every bank's SPEF) gives the worst slack of each
+Flat timing of the twelfth pass (``boundary_by_bank.csv`` of ``scripts/flat_timing.py`` on the
+final netlists of ``837845a``, both netlists with every bank's SPEF) gives the worst slack of each
 bank's boundary paths over its groups (from the top, to the top, from other banks), with the
 group in parentheses. The bank netlist is the same at all eight placements, so the differences
 come from the top's wires and the clock arrival at each bank.
@@ -359,169 +360,170 @@ come from the top's wires and the clock arrival at each bank.
    * - ``u_bank0``
      - func
      - slow
-     - +111.3 (from top)
-     - +90.6 (to top)
+     - +180.3 (from top)
+     - +83.3 (to top)
    * - ``u_bank0``
      - func
      - fast
-     - +262.0 (from top)
-     - +27.7 (from top)
+     - +327.2 (from top)
+     - +8.5 (from top)
    * - ``u_bank0``
      - shift
      - slow
-     - +5263.7 (from top)
-     - +90.6 (to top)
+     - +5316.0 (from top)
+     - +83.3 (to top)
    * - ``u_bank0``
      - shift
      - fast
-     - +5492.5 (from top)
-     - +27.7 (from top)
+     - +5544.7 (from top)
+     - +8.5 (from top)
    * - ``u_bank1``
      - func
      - slow
-     - +122.5 (from top)
-     - -4.2 (to top)
+     - +82.2 (from top)
+     - +7.8 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +296.1 (from top)
-     - +3.1 (to top)
+     - +247.7 (from top)
+     - -3.7 (from top)
    * - ``u_bank1``
      - shift
      - slow
-     - +5556.4 (from top)
-     - -4.2 (to top)
+     - +5516.4 (from top)
+     - +7.8 (to top)
    * - ``u_bank1``
      - shift
      - fast
-     - +5726.3 (from top)
-     - +3.1 (to top)
+     - +5677.6 (from top)
+     - -3.7 (from top)
    * - ``u_bank2``
      - func
      - slow
-     - +13.0 (to top)
-     - -1.3 (to top)
+     - +55.1 (from top)
+     - -10.0 (to top)
    * - ``u_bank2``
      - func
      - fast
-     - +240.7 (from top)
-     - +15.8 (to top)
+     - +223.6 (from top)
+     - -3.9 (to top)
    * - ``u_bank2``
      - shift
      - slow
-     - +5503.6 (from top)
-     - -1.3 (to top)
+     - +5489.3 (from top)
+     - -10.0 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5670.8 (from top)
-     - +15.8 (to top)
+     - +5653.5 (from top)
+     - -3.9 (to top)
    * - ``u_bank3``
      - func
      - slow
-     - +33.2 (to top)
-     - +11.9 (to top)
+     - +35.2 (from top)
+     - -14.5 (to top)
    * - ``u_bank3``
      - func
      - fast
-     - +295.6 (from top)
-     - +10.3 (to top)
+     - +301.8 (from top)
+     - -14.1 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5580.0 (from top)
-     - +11.9 (to top)
+     - +5600.9 (from top)
+     - -14.5 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5725.7 (from top)
-     - +10.3 (to top)
+     - +5731.7 (from top)
+     - -14.1 (to top)
    * - ``u_bank4``
      - func
      - slow
-     - +47.1 (from top)
-     - +11.6 (to top)
+     - +48.8 (from top)
+     - +18.7 (to top)
    * - ``u_bank4``
      - func
      - fast
-     - +224.4 (from top)
-     - +8.3 (to top)
+     - +231.1 (from top)
+     - +4.4 (from top)
    * - ``u_bank4``
      - shift
      - slow
-     - +5289.5 (from top)
-     - +11.6 (to top)
+     - +5245.6 (from top)
+     - +18.7 (to top)
    * - ``u_bank4``
      - shift
      - fast
-     - +5533.9 (from top)
-     - +8.3 (to top)
+     - +5504.4 (from top)
+     - +4.4 (from top)
    * - ``u_bank5``
      - func
      - slow
-     - +47.6 (from top)
-     - -0.9 (to top)
+     - +30.4 (from top)
+     - +6.3 (to top)
    * - ``u_bank5``
      - func
      - fast
-     - +234.8 (from top)
+     - +216.5 (from top)
+     - -5.8 (from top)
+   * - ``u_bank5``
+     - shift
+     - slow
+     - +5464.6 (from top)
+     - +6.3 (to top)
+   * - ``u_bank5``
+     - shift
+     - fast
+     - +5646.4 (from top)
+     - -5.8 (from top)
+   * - ``u_bank6``
+     - func
+     - slow
+     - +28.8 (from top)
+     - -39.4 (to top)
+   * - ``u_bank6``
+     - func
+     - fast
+     - +187.8 (from top)
+     - -17.7 (to top)
+   * - ``u_bank6``
+     - shift
+     - slow
+     - +5463.0 (from top)
+     - -39.4 (to top)
+   * - ``u_bank6``
+     - shift
+     - fast
+     - +5617.7 (from top)
+     - -17.7 (to top)
+   * - ``u_bank7``
+     - func
+     - slow
+     - +51.3 (from top)
      - +3.4 (to top)
-   * - ``u_bank5``
+   * - ``u_bank7``
+     - func
+     - fast
+     - +250.6 (from top)
+     - +7.5 (to top)
+   * - ``u_bank7``
      - shift
      - slow
-     - +5481.4 (from top)
-     - -0.9 (to top)
-   * - ``u_bank5``
-     - shift
-     - fast
-     - +5665.0 (from top)
+     - +5316.6 (to top)
      - +3.4 (to top)
-   * - ``u_bank6``
-     - func
-     - slow
-     - -20.5 (from top)
-     - +0.0 (to top)
-   * - ``u_bank6``
-     - func
-     - fast
-     - +186.0 (from top)
-     - +14.5 (to top)
-   * - ``u_bank6``
-     - shift
-     - slow
-     - +5413.3 (from top)
-     - +0.0 (to top)
-   * - ``u_bank6``
-     - shift
-     - fast
-     - +5616.1 (from top)
-     - +14.5 (to top)
-   * - ``u_bank7``
-     - func
-     - slow
-     - -33.9 (from top)
-     - -1.1 (to top)
-   * - ``u_bank7``
-     - func
-     - fast
-     - +253.7 (from top)
-     - +10.1 (to top)
-   * - ``u_bank7``
-     - shift
-     - slow
-     - +5326.4 (to top)
-     - -1.1 (to top)
    * - ``u_bank7``
      - shift
      - fast
-     - +5561.0 (to top)
-     - +10.1 (to top)
+     - +5556.7 (to top)
+     - +7.5 (to top)
 
-Setup misses from the top into banks 7 and 6 at SS (-33.9 ps into ``u_bank7``'s
-``arrival_handle[2]``, -20.5 ps into ``u_bank6``), and hold misses to the top at banks 1, 2,
-5 and 7 at SS, by 0.9 to 4.2 ps (``u_bank1``'s ``cpy_slid[6]`` into the response crossbar's
-``middle_descriptor[136]``). The budgets above therefore do not yet hold at every placement;
-the causes and next steps are in ``runs/top_route.rst`` (eleventh pass).
+Every path from the top into a bank meets setup (at least +28.8 ps at SS, into ``u_bank6``).
+Hold misses on paths from banks 6, 3 and 2 to the top at SS, by 39.4, 14.5 and 10.0 ps
+(``u_bank6``'s ``cpy_dlid`` into the response crossbar's ``gen_buffer[6]`` entries), and at
+FF into banks 5 and 1 by 5.8 and 3.7 ps (their ``core_reset`` registers). The budgets above
+therefore do not yet hold at every placement; the causes and next steps are in
+``runs/top_route.rst`` (twelfth pass).
 
 Latency by bank
 ---------------
@@ -538,8 +540,9 @@ bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycl
    * - ``u_bank0`` to ``u_bank7``
      - 12 each
 
-Run: the bench of the top's sign-off run of the eleventh pass (commit ``bb1c887``, figures
-``first_copy_latency_bank0`` to ``_bank7``, ``make check-latency``).
+Run: the bench of the bank's sign-off run on ``5671548``, which tests the banks through the
+top (figures ``bench_first_copy_latency_bank0`` to ``_bank7``); the top's own sign-off bench
+gave the same on ``bb1c887``.
 
 Software
 --------
@@ -646,7 +649,7 @@ in the bank and 1.5% at the top, 2.0% in all.
      - as above
    * - bank power on the workload
      - 40.5 mW, 34.4 mW of it in the memories (est.)
-     - bank sign-off run, ``runs/bank_route.rst`` (``d9c96be``)
+     - bank sign-off run, ``runs/bank_route.rst`` (``5671548``)
    * - bank static drop
      - 0.35%, limit 0.5%
      - as above
@@ -666,10 +669,11 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
-(``SIGNOFF PASS``, layout of ``d9c96be``, run again at ``ff2455a``). The top's eleventh pass,
-the layout of the current RTL (``runs/top_route.rst``), does not yet: its figures below are
-from its sign-off run and the own checks on ``bb1c887``. Release 1.0's views carry the
-older figures of that record's fourth pass.
+(``SIGNOFF PASS`` on ``5671548``). The top's twelfth pass, the layout of the current RTL
+(``runs/top_route.rst``), does not yet: its figures below are from the sign-off command's
+slack and electrical checks and the own checks on ``837845a``; the rest of the sign-off run
+has not been made on it. Release 1.0's views carry the older figures of
+that record's fourth pass.
 
 .. list-table::
    :header-rows: 1
@@ -679,16 +683,19 @@ older figures of that record's fourth pass.
      - state
    * - top
      - slack
-     - setup -18.1 ps at SS (27 endpoints, the ``link_state`` inputs into ``u_link_state``); hold -1.6 ps at SS (2 endpoints, request lane 1 into the request crossbar) and -8.6 ps at FF (21 scan-in pins between request slots); TT passes; from the bank's views
+     - setup -1.6 ps at SS (1 endpoint); hold -30.4 ps at SS, -14.5 ps at TT and -13.9 ps at FF (663, 430 and 678 endpoints, worst from ``u_bank6`` into the response crossbar and the ``link_state`` inputs at FF); from the bank's views
    * - top
      - electrical
-     - 5 pins over the 320 ps slew limit at SS (worst 365.8 ps), 4 at TT and at FF; no bank pin over
-   * - top
-     - goals
-     - die 287,347 um2 against 287,200 (the bank two sites wider since ``5ce3dda``)
+     - 2 pins over the 320 ps slew limit at SS (worst 403.0 ps), 2 at TT, 1 at FF; no bank pin over
    * - top
      - flat timing
-     - setup -33.9 ps at SS (into ``u_bank7``, -20.5 ps into ``u_bank6``), hold -4.2 ps at SS (bank 1 into the response crossbar) and -8.6 ps at FF (the scan-in pins above)
+     - setup -2.7 ps at SS; hold -39.4 ps at SS and -17.7 ps at FF (bank 6 into the response crossbar), -5.8 ps at FF inside ``u_bank5``
+   * - top
+     - clock levels
+     - ``core_clk`` 56.3 ps and ``ring_clk`` 72.0 ps from the mean skew at SS, limit 50 ps
+   * - top
+     - sign-off run
+     - only slack and electrical have run on the twelfth pass
    * - top
      - record
      - the top has no passing run, and ``make signoff`` has not run in one go

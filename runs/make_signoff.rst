@@ -213,3 +213,43 @@ stage; both runs were stopped before the clock stage wrote its database. The pla
 run again at 12 threads and gave the original's figures (WNS -82.150 ps, TNS -147.2 ps
 against ideal clocks), and the later stages' databases were kept. ``df8579b`` makes 12 and
 14 the defaults, and the own checks of this pass were run directly, outside make.
+
+Twelfth pass: both levels in one session
+----------------------------------------
+
+The bank and the top were built again from synthesis on this machine, one after the other,
+with the bank's sign-off run and a CI trial beside the top's first stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+   * - bank: ``make bank-final bank-views`` (8 threads; detailed route 33 min)
+     - 47 min
+   * - bank: sign-off run (``-j 3``, ``--record``)
+     - 24 min
+   * - top: synthesis, floorplan, grid, placement
+     - 13 min
+   * - top: clock stage and global route
+     - 51 min
+   * - top: detailed route
+     - 68 min
+   * - top: extraction, repair round, reroute
+     - 1 h 41 min
+   * - top: extraction, threshold round, final stage, stream
+     - 28 min
+   * - top: own checks (floorplan, SLVT, scan, reset, flat timing, clock levels)
+     - 29 min
+   * - top: ``signoff run --only slack,electrical,clocks,goals`` (``-j 10``)
+     - slack and electrical in 6 min 21 s; clocks and goals stopped unfinished after 15 min
+
+``make top-final`` ran from 01:01 to 05:23. A ``make top-views`` after it started the repair
+round again and was stopped 30 minutes in, before that stage wrote its database: make
+computes every stage's content hash when it starts, and ``837845a`` changed
+``top_eco_lib.tcl`` while ``make top-final`` was running, before the repair round began.
+That round ran the new script, but its hash held the old one, so the next make saw a change.
+The databases of the repair round and after were kept (they are the new script's), and their
+dates were set in chain order so that make takes them as current. Scripts of a stage are not
+to be edited while a make that reaches it runs. The top's views and the whole sign-off run
+were not made in the session.

@@ -10,10 +10,11 @@ The RTL was frozen at commit ``6ea27f8``, whose last change clears ``cpy_last`` 
 ``cpy_drop`` while ``cpy_valid`` is low, as the reset simulation asked. Three later changes
 were asked for by reports: ``86561c6`` wires the banks' scan chains in the top's RTL (the
 equivalence check), ``edae5fa`` takes the pop off the descriptor buffers' head gates
-(setup at those gates), and ``5ce3dda`` keeps a bank's accepted command through ring and
+(setup at those gates), ``5ce3dda`` keeps a bank's accepted command through ring and
 core resets and resets ``cpy_last`` and ``cpy_drop`` with ``cpy_valid`` (the bank's port
-rule at a core reset). The bank runs from ``d9c96be`` and the top's eleventh pass are on
-that RTL; the earlier rows are not.
+rule at a core reset), and ``83efb7c`` starts the cold reset after 38 ring edges, so that
+overlaps of both resets under 32 ring cycles keep the command. The bank runs from
+``0e4492f`` and the top's twelfth pass are on that RTL; the earlier rows are not.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +429,26 @@ that RTL; the earlier rows are not.
      - 0
      - 4,237 um\ :sup:`2`, 54.4%
      - ``bank_route.rst``
+   * - bank
+     - rebuilt on the 38-edge cold reset (``83efb7c`` RTL, sign-off on ``5671548``)
+     - GDS, views, sign-off run: SIGNOFF PASS
+     - +47.5 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,301 um\ :sup:`2`
+     - ``bank_route.rst``
+   * - top
+     - twelfth pass (``83efb7c`` RTL, ``837845a`` flow: narrower die, 40 ps at the banks' inputs, the repair round with clock repeaters, slew splits and scan-hop hold buffers)
+     - final database; sign-off's slack, electrical, clocks and goals checks; own checks
+     - -1.6 (sign-off; -46.0 after the reroute with the banks' 40 ps)
+     - -1.6 (sign-off)
+     - -13.9 (sign-off, FF), -30.4 (SS); -17.7 flat (FF), -39.4 (SS)
+     - 0
+     - 0 markers; DRC not run
+     - 
+     - ``top_route.rst``
 
 The bench runs, their figures and the mutant runs are in ``bench.rst``; the bench at other
 result-queue depths is in ``rq_depth.rst``.

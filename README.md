@@ -12,28 +12,30 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the eleventh pass (the flow of `7e0ad9f` on the bank of `d9c96be`, `make
-top-layout-picture`): the eight banks as outlines above and below the spine's cells and
-wiring, and the pins on the west, east and north edges; the supply nets and the M8 and M9
-straps are hidden.
+The routed top of the twelfth pass (the flow of `837845a` on the bank of `0e4492f`'s RTL,
+`make top-layout-picture`): the eight banks as outlines above and below the spine's cells
+and wiring, and the pins on the west, east and north edges; the supply nets and the M8 and
+M9 straps are hidden.
 
 ## What is signed off
 
 - `mgr_bank`: `SIGNOFF PASS` on the current RTL (layout built by `make bank-final
-  bank-views` from an empty folder at `d9c96be`; sign-off run again at `ff2455a`, whose
-  change leaves the synthesized netlist byte-identical; setup +33.1 ps at SS, hold +3.2 ps
+  bank-views` at 0e4492f's RTL, sign-off run on 5671548; setup +47.5 ps at SS, hold +4.2 ps
   at FF, static drop 0.35%; runs/bank_route.rst, runs/signoff.csv). Its timing views carry
   the kit's 320 ps `max_transition` on every input, so the top's electrical check judges
   the edge at the banks' pins.
-- `mgr_top`: not signed off. The eleventh pass, the layout of the current RTL with the
-  bank above (built from an empty folder by the flow of `7e0ad9f`; sign-off run on
-  `bb1c887`), passes every check of the sign-off command but four: `slack` (setup -18.1 ps
-  at SS on 27 `link_state` endpoints; hold -1.6 ps at SS on 2 and -8.6 ps at FF on 21
-  scan-in pins), `electrical` (5 pins over the 320 ps slew limit at SS, worst 365.8 ps, none
-  at a bank pin), `goals` (die 287,347 um2 against 287,200, since the bank is two sites
-  wider) and `record`. Of the own checks, flat timing fails (setup -33.9 ps at SS, hold
-  -4.2 ps at SS and -8.6 ps at FF); clock levels, scan, reset, floorplan, SLVT share and
-  latency pass (runs/top_route.rst, "Eleventh pass").
+- `mgr_top`: not signed off. The twelfth pass, the layout of the current RTL with the bank
+  above (`make top-final` of 837845a from synthesis), has run four checks of the sign-off
+  command (`signoff run --only slack,electrical,clocks,goals`, the last two stopped
+  unfinished): setup -1.6 ps at SS on one
+  endpoint; hold -30.4 ps at SS, -14.5 ps at TT and -13.9 ps at FF on 663, 430 and 678
+  endpoints; 2 pins over the 320 ps slew limit at SS (worst 403.0 ps), none at a bank pin;
+  the clocks and goals checks were stopped unfinished when the session ended its runs (the
+  die is 287,145 um2 by the floorplan check, within the goal of 287,200). Of the own checks, flat timing fails (setup -2.7 ps at SS, hold -39.4 ps at
+  SS and -17.7 ps at FF) and so does the clock-level check (core_clk 56.3 ps, ring_clk
+  72.0 ps, limit 50); scan, reset, floorplan, SLVT share and latency pass. The whole
+  sign-off run (DRC, LVS, drop, gate simulation, mutants) has not run on this layout
+  (runs/top_route.rst, "Twelfth pass").
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -65,40 +67,42 @@ written at 0f05efa and read back in full, the top not signed off:
 
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
 through the fakeram macros rests on their typical-only model and is an estimate. Both
-levels' figures are of the current RTL: the bank's layout of d9c96be and the top's
-eleventh pass (flow of 7e0ad9f), signed off or checked on the commits named.
+levels' figures are of the current RTL: the bank's layout of 0e4492f's RTL and the top's
+twelfth pass (flow of 837845a), signed off or checked on the commits named. Rows marked
+"eleventh pass" come from the previous top layout, on the bank before 83efb7c, and have not
+run on the twelfth.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, ff2455a |
+| lookups per cycle | at least 2.0 | 2.000 | bench `test=workload` in the bank's sign-off run, 5671548 |
 | copies per cycle | at least 2.0 | 2.000 | as above |
-| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above, and `scripts/check_latency.py` on the top's sign-off run, eleventh pass, bb1c887 |
-| bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, ff2455a |
-| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | top sign-off run, eleventh pass, bb1c887, default draw (doc/verification.rst); `--seed 2` last run at 9664d7b |
-| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | the bank's sign-off run, ff2455a |
-| bank cells | about 18,000 | 18,919 synthesized at `RQ_DEPTH` 6 | bank sign-off run, ff2455a (runs/signoff.csv) |
-| top cells | about 17,500 (plan 21,000) | 47,666 synthesized besides the banks; 46,827 at 97c8632, 61% of them in the response crossbar | top sign-off run, eleventh pass, bb1c887; `make top-units`, 97c8632 (doc/spec.rst, Size) |
-| bank setup and hold, routed | not negative in every mode and corner | +33.1 ps at SS, +3.2 ps at FF | bank sign-off run, ff2455a, `SIGNOFF PASS` (runs/bank_route.rst) |
+| first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above (`bench_first_copy_latency_bank0` to `_bank7`) |
+| bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, 5671548 |
+| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | top sign-off run, eleventh pass, bb1c887, default draw (doc/verification.rst); not run on the twelfth pass |
+| mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | the bank's sign-off run, 5671548 |
+| bank cells | about 18,000 | 18,848 synthesized at `RQ_DEPTH` 6 | bank sign-off run, 5671548 (runs/signoff.csv) |
+| top cells | about 17,500 (plan 21,000) | 47,666 synthesized besides the banks (the top's synthesized netlist is unchanged since the eleventh pass); 46,827 at 97c8632, 61% of them in the response crossbar | top sign-off run, eleventh pass, bb1c887; `make top-units`, 97c8632 (doc/spec.rst, Size) |
+| bank setup and hold, routed | not negative in every mode and corner | +47.5 ps at SS, +4.2 ps at FF | bank sign-off run, 5671548, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -18.1 ps at SS (27 endpoints, TNS -0.329 ns, the `link_state` inputs); hold -1.6 ps at SS (2), -8.6 ps at FF (21 scan-in pins between request slots); the same in shift mode; passes at TT | top sign-off run, eleventh pass, bb1c887 (runs/top_route.rst); open |
-| flat timing across the levels | not negative | setup -33.9 ps at SS (into `u_bank7`), hold -4.2 ps at SS and -8.6 ps at FF | `scripts/flat_timing.py` on the final netlists and SPEF, eleventh pass, bb1c887; open |
-| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 47.0 ps, ring_clk 39.2 ps; pass | `scripts/flat_timing.py --clock-levels`, eleventh pass, bb1c887 |
-| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 27.3 ps at SS; pass (clocks check, every mode and corner) | top sign-off run, eleventh pass, bb1c887 |
-| top slew, routed | at most 320 ps at SS | 5 pins over at SS, worst 365.8 ps (`wire27333/A`); 4 at TT and at FF; no bank pin over | top sign-off run, eleventh pass, bb1c887; open |
-| top routing and DRC | no marker | router 0 markers; DRC passes (588 of 2,940 windows drawn) | top sign-off run, eleventh pass, bb1c887 |
-| top LVS | every n-well tapped, no short | passes | as above |
-| top static drop | at most 1.5% | 1.10% on VDD, 1.24% on VSS; drop map of an earlier build runs/mgr_top_drop.png | as above |
-| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | as above |
-| gate simulation | the bench on both netlists, from three random starts and all ones | 24 of 24 | as above |
-| die area | at most 287,200 um2 | 287,347 um2 (the bank two sites wider); fail | as above; open |
-| bank starting utilization | 52% | 51.4% (54.4% routed) | floorplan check and sign-off run, ff2455a |
-| SLVT share | at most 25% at each level | bank 12.0%, top 9.0% (6,020 of 66,797 cells), both routed | scripts/check_slvt.tcl on the final databases, eleventh pass, bb1c887 |
-| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check on the final top, eleventh pass, bb1c887 |
-| outlines | bank at 52%, top about 1.6:1 | bank 152.496 x 153.360 um, top 690.174 x 416.340 um (1.66:1) | as above |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists: bank d9c96be, top eleventh pass, bb1c887 |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists: bank d9c96be, top eleventh pass, bb1c887 |
-| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not | bank sign-off run, ff2455a; top sign-off run, eleventh pass, bb1c887; signoff/pending |
+| top setup and hold, routed | not negative in every mode and corner | setup -1.6 ps at SS (1 endpoint); hold -30.4 ps at SS (663 endpoints, TNS -9.468 ns), -14.5 ps at TT (430), -13.9 ps at FF (678); the same in shift mode | `signoff run --only slack,electrical,clocks,goals`, twelfth pass, 837845a (runs/top_route.rst); open: the one repair round's reroute moves the clock, and no second round follows |
+| flat timing across the levels | not negative | setup -2.7 ps at SS, hold -39.4 ps at SS and -17.7 ps at FF; -5.8 ps at FF inside `u_bank5` | `scripts/flat_timing.py` on the final netlists and SPEF, twelfth pass, 837845a; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 56.3 ps, ring_clk 72.0 ps; fail (the eleventh pass passed at 47.0 and 39.2 ps) | `scripts/flat_timing.py --clock-levels`, twelfth pass, 837845a; open |
+| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 27.3 ps at SS on the eleventh pass; the twelfth pass's clocks check was stopped unfinished | `signoff run --only slack,electrical,clocks,goals`, twelfth pass, 837845a |
+| top slew, routed | at most 320 ps at SS | 2 pins over at SS, worst 403.0 ps (`wire27521/A`); 2 at TT, 1 at FF; no bank pin over | as above; open |
+| top routing and DRC | no marker | router 0 markers on the twelfth pass; DRC not run on it (passed on the eleventh pass, 588 of 2,940 windows) | twelfth pass's route log; top sign-off run, eleventh pass, bb1c887 |
+| top LVS | every n-well tapped, no short | passed on the eleventh pass; not run on the twelfth | top sign-off run, eleventh pass, bb1c887 |
+| top static drop | at most 1.5% | 1.10% on VDD, 1.24% on VSS on the eleventh pass; not run on the twelfth | as above |
+| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | bank sign-off run, 5671548; top sign-off run, eleventh pass, bb1c887 (the top's synthesized netlist is unchanged since) |
+| gate simulation | the bench on both netlists, from three random starts and all ones | 24 of 24 on the eleventh pass; not run on the twelfth | as above |
+| die area | at most 287,200 um2 | 287,145 um2 (689.688 x 416.340 um) | `scripts/check_floorplan.tcl` on the final top, twelfth pass, 837845a; the sign-off's goals check was stopped unfinished |
+| bank starting utilization | 52% | 51.7% | floorplan check, 0e4492f |
+| SLVT share | at most 25% at each level | bank 10.4% (2,405 of 23,157 cells), top 8.2% (5,610 of 68,634 cells), both routed | scripts/check_slvt.tcl on the final databases, twelfth pass, 837845a |
+| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check on the final top, twelfth pass, 837845a |
+| outlines | bank at 52%, top about 1.6:1 | bank 152.496 x 153.360 um, top 689.688 x 416.340 um (1.66:1) | as above |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists, twelfth pass, 837845a |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists, twelfth pass, 837845a |
+| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not, and its whole run not yet made on the twelfth pass | bank sign-off run, 5671548; signoff/pending |
 
 The RTL was frozen at commit 6ea27f8, with three later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
@@ -140,13 +144,14 @@ and mutant checks on both levels, the bank's flow through global placement, `sig
 test on a pin order file with one bus moved (`test-floorplan-order`). `make bank-final` and
 the top's targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`,
 `top-final`) build the flow stage by stage, each stage rerunning only when the content of
-its inputs changes. After the route the top runs one repair with a full reroute (`6_eco`)
-and one threshold round on it (`6_vt3`). The tenth pass's longer chain (`6_vt`, `6_eco2`,
+its inputs changes. After the route the top runs one repair with a full reroute (`6_eco`:
+clock balance, repeaters on long clock branches, slew buffers on long nets, timing repair,
+hold buffers on scan hops between clock leaves) and one threshold round on it (`6_vt3`). The tenth pass's longer chain (`6_vt`, `6_eco2`,
 `6_vt2`, `6_rep` with `flow/scripts/top_rep.tcl`, then `6_vt3` on `6_rep`) stays in the
 tree outside the build; it runs as a whole at commit 93780e6. The top's stages take their
 thread counts from `TOP_THREADS` (12) and `TOP_ROUTE_THREADS` (14, detailed routing and
 the repair round); the counts are part of each stage's hash, so a make with other counts
-builds those stages again, and the defaults are the ones the eleventh pass was built with.
+builds those stages again, and the defaults are the ones the twelfth pass was built with.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
 on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
