@@ -25,17 +25,16 @@ M9 straps are hidden.
   the kit's 320 ps `max_transition` on every input, so the top's electrical check judges
   the edge at the banks' pins.
 - `mgr_top`: not signed off. The twelfth pass, the layout of the current RTL with the bank
-  above (`make top-final` of 837845a from synthesis), has run four checks of the sign-off
-  command (`signoff run --only slack,electrical,clocks,goals`, the last two stopped
-  unfinished): setup -1.6 ps at SS on one
-  endpoint; hold -30.4 ps at SS, -14.5 ps at TT and -13.9 ps at FF on 663, 430 and 678
-  endpoints; 2 pins over the 320 ps slew limit at SS (worst 403.0 ps), none at a bank pin;
-  the clocks and goals checks were stopped unfinished when the session ended its runs (the
-  die is 287,145 um2 by the floorplan check, within the goal of 287,200). Of the own checks, flat timing fails (setup -2.7 ps at SS, hold -39.4 ps at
-  SS and -17.7 ps at FF) and so does the clock-level check (core_clk 56.3 ps, ring_clk
-  72.0 ps, limit 50); scan, reset, floorplan, SLVT share and latency pass. The whole
-  sign-off run (DRC, LVS, drop, gate simulation, mutants) has not run on this layout
-  (runs/top_route.rst, "Twelfth pass").
+  above (`make top-final` of 837845a from synthesis), has run two checks of the sign-off
+  command (`signoff run --only slack,electrical,clocks,goals`, whose clocks and goals checks
+  were stopped unfinished): setup -1.6 ps at SS on one endpoint; hold -30.4 ps at SS, -14.5
+  ps at TT and -13.9 ps at FF on 663, 430 and 678 endpoints; 2 pins over the 320 ps slew
+  limit at SS (worst 403.0 ps), none at a bank pin. The die is 287,145 um2 by the floorplan
+  check, within the goal of 287,200. Of the own checks, flat timing fails (setup -2.7 ps at
+  SS, hold -39.4 ps at SS and -17.7 ps at FF) and so does the clock-level check (core_clk
+  56.3 ps, ring_clk 72.0 ps, limit 50); scan, reset, floorplan and SLVT share pass. The
+  whole sign-off run (DRC, LVS, drop, gate simulation, mutants), the top's views and the
+  hand-off have not been made on this layout (runs/top_route.rst, "Twelfth pass").
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -50,8 +49,8 @@ signed off (the bank read `SIGNOFF OPEN` on one slew pin 2.8 ps over the limit, 
 no later release is declared until one `make signoff` from a clean checkout gives its figures.
 
 The hand-off views are written by `make handoff` from the build and read back by
-`make handoff-readback` (runs/handoff.rst, doc/integration.rst); the eleventh pass's were
-written at 0f05efa and read back in full, the top not signed off:
+`make handoff-readback` (runs/handoff.rst, doc/integration.rst). The last hand-off read back
+in full is the eleventh pass's, written at 0f05efa; none has been written for the twelfth:
 
 | view | bank | top | made by |
 |---|---|---|---|
