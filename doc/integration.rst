@@ -156,10 +156,10 @@ announces the slots that are free at that moment and then returns one credit per
 descriptor. The sender on the ring starts a frame only while ``ring_in_ready`` is 1, and
 resends a frame cut by a ring reset. A write or fence that a bank accepted survives a reset
 of either domain, or of both while they overlap for less than 32 ring cycles at the ports,
-and is performed once, and the bank's status shows busy until then. An overlap of 38 ring
-cycles or more clears the command, and between the two either can happen. At power-up both
-resets are held low together for at least 48 ring cycles, which clears any command in the
-banks, and then released. The tables are written over the ring once ``ring_in_ready`` is 1 (a bank
+and is performed once, and the bank's status shows busy until then. An overlap of 41 ring
+cycles or more clears the command, whichever reset rises first, and between the two either
+can happen. At power-up both resets are held low together for at least 48 ring cycles,
+which clears any command in the banks, and then released. The tables are written over the ring once ``ring_in_ready`` is 1 (a bank
 refuses writes while its core domain is in reset), and lookups start after that.
 
 Hand-off

@@ -582,9 +582,9 @@ in functional mode.
      - lookups and descriptors go on; a command taken before the reset is performed once, and a fence still waits for its lookups; no write is invented
    * - both low together for less than 32 ring cycles
      - a command taken before the resets is kept, status frames show busy until it has been performed, and it is performed once after the core reset
-   * - both low together for 38 ring cycles or more, as at power-up
+   * - both low together for 41 ring cycles or more, as at power-up, in either release order
      - every bank drops a command taken but not performed, and its status shows busy 0
-   * - both low together for 32 to 38 ring cycles
+   * - both low together for 32 to 41 ring cycles
      - either of the two outcomes above, decided for each bank
 
 Counts start at the first rising edge of the reset's own clock after the reset port

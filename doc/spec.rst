@@ -299,13 +299,20 @@ asserted and empties when either is released, so it reaches a known state from a
 power-up contents. Its last stage clears ``request_toggle`` and, through a synchronizer,
 ``seen_toggle``, and holds off ``command_valid`` while it lasts.
 
-The node sees both resets longer than they are held at the ports. Each is released through
-the top's synchronizer, the distribution stage and the bank's port register, and the core
-reset crosses to ``ring_clk`` through one more synchronizer, so an overlap of D ring cycles at
-the ports lasts between D and D + 5 ring edges at the node, depending on the phases of the
-two clocks and on a synchronizer taking an edge late. The cold reset therefore never starts
-for an overlap of less than 32 ring cycles at the ports and always starts for one of 38 or
-more. Ring resets of 16 to 19 cycles inside a core reset stay well under 32, and power-up holds
+Each reset reaches the node through the top's synchronizer, the distribution stage and the
+bank's port register, and the core reset crosses to ``ring_clk`` through one more
+synchronizer. Depending on the phases of the two clocks and on a synchronizer taking an edge
+late, an overlap of D ring cycles at the ports is seen at the node for about D - 1 to D + 1
+ring edges when ``rst_n`` rises first, and for up to D + 3 when ``ring_rst_n`` rises first.
+The cold reset therefore never starts for an overlap of less than 32 ring cycles at the
+ports. Where it starts, it does so less than 41 ring cycles after the later reset falls at
+the ports, and reaches the core domain at most two core cycles later, while the core domain leaves reset
+more than four core cycles after ``rst_n`` rises and performs a held command at once. With
+``rst_n`` released first, or released soon after ``ring_rst_n``, the core domain can
+therefore perform a held command before the cold reset reaches it; the command is then
+performed once, and the cold reset clears both toggles after it. An overlap of 41 ring
+cycles or more (40.6 in the worst phases) always drops the command, whichever reset rises
+first. Ring resets of 16 to 19 cycles inside a core reset stay well under 32, and power-up holds
 both resets together for at least 48 ring cycles, so the cold reset lasts long enough for
 both toggles to settle.
 

@@ -109,9 +109,9 @@ check; edae5fa takes the pop off the descriptor buffers' head gates, for the set
 at those gates; 5ce3dda keeps a write or fence that a bank accepted through a ring reset,
 a core reset or both, and resets `cpy_last` and `cpy_drop` with `cpy_valid`; and 83efb7c
 starts the cold reset after 38 ring edges of both resets at the bank, so that an overlap of
-less than 32 ring cycles at the ports always keeps the command (one of 38 or more, as at
-power-up, always clears it). The first two are in every build from the fifth pass on; the
-tenth pass predates 5ce3dda, the eleventh pass predates 83efb7c. ff2455a leaves time zero
+less than 32 ring cycles at the ports always keeps the command (one of 41 or more, as at
+power-up, always clears it, whichever reset rises first). The first two are in every build
+from the fifth pass on; the tenth pass predates 5ce3dda, the eleventh pass predates 83efb7c. ff2455a leaves time zero
 out of the bank's port-rule assertion in simulation, for the top's gate simulation from
 random starts; synthesis sees the same code, and the bank's synthesized netlist is
 byte-identical. The passes of the top and
