@@ -71,7 +71,7 @@ for an early group, a faster one for a late group, never on a bank pin's path
 (``flow/scripts/top_trim.tcl``). A swap moves no cell and no wire, and changes a buffer's delay
 by about a fifth at SS and a seventh at FF.
 
-A second repair round follows (``6_eco2``, ``6_vt2``). It reads the first round's final
+A second repair round follows (``6_eco2``, ``6_vt4``). It reads the first round's final
 database on its own extraction, moves no register group's clock, and first re-aims the banks:
 the first round aimed each bank pin at the registers' late-arrival target less the bank view's
 clock tree path, which carries no derate, so every bank was aimed 0.05 x 248.5 = 12.4 ps late

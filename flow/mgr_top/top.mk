@@ -87,27 +87,20 @@ $(TOP_WORK)/eco.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco.tcl 
 		$(TOP_SCRIPTS)/top_eco_lib.tcl top-always
 	$(call top-hash,$(TOP_ROUTE_THREADS))
 
-$(TOP_WORK)/vt.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_balance.tcl \
-		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
-	$(call top-hash,)
-
-# The second repair round reads the first round's final database; it balances nothing.
+# The second repair round reads the threshold round's database (6_vt3) and its extraction; it adds no
+# balance cell.
 $(TOP_WORK)/eco2.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_balance.tcl \
 		$(TOP_SCRIPTS)/top_eco_lib.tcl top-always
-	$(call top-hash,$(TOP_ROUTE_THREADS) round 2)
+	$(call top-hash,$(TOP_ROUTE_THREADS) round 2 on 6_vt3)
 
-$(TOP_WORK)/vt2.hash: $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_balance.tcl \
-		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl $(TOP_SCRIPTS)/top_skew.tcl top-always
-	$(call top-hash,round 2)
-
-# The clock repeaters read the second round's final database and route only the nets that they change.
-$(TOP_WORK)/rep.hash: $(TOP_SCRIPTS)/top_rep.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl top-always
-	$(call top-hash,$(TOP_ROUTE_THREADS))
-
-# The threshold round reads the repair's database and its extraction; it moves no cell.
+# The threshold rounds read a repair's database and its extraction; they move no cell.
 $(TOP_WORK)/vt3.hash: $(TOP_SCRIPTS)/top_vt3.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_skew.tcl $(TOP_SCRIPTS)/top_balance.tcl \
 		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
 	$(call top-hash,round 3 on 6_eco)
+
+$(TOP_WORK)/vt4.hash: $(TOP_SCRIPTS)/top_vt3.tcl $(TOP_SCRIPTS)/top_vt.tcl $(TOP_SCRIPTS)/top_skew.tcl $(TOP_SCRIPTS)/top_balance.tcl \
+		$(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_trim.tcl top-always
+	$(call top-hash,round 4 on 6_eco2)
 
 $(TOP_WORK)/finish.hash: $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_balance.tcl $(TOP_SCRIPTS)/top_eco_lib.tcl $(TOP_SCRIPTS)/top_images.tcl top-always
 	$(call top-hash,)
@@ -144,54 +137,10 @@ $(TOP_WORK)/6_eco.odb: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_route.odb
 	  || { tail -20 $(TOP_WORK)/logs/6_route_extract.log; exit 1; }
 	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco.tcl \
 	  > $(TOP_WORK)/logs/6_eco.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco.log; exit 1; }
-# threshold swaps on the repaired database's own extraction (no cell or wire moves)
-$(TOP_WORK)/6_vt.odb: $(TOP_WORK)/vt.hash $(TOP_WORK)/6_eco.odb
-	@echo openroad top_extract.tcl top_vt.tcl
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_eco_extract.log; exit 1; }
-	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt.tcl \
-	  > $(TOP_WORK)/logs/6_vt.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt.log; exit 1; }
-# second round: repair on the first round's final wires, every net routed again, then the threshold
-# swaps with the endpoint-driven clock swaps (flow/scripts/top_skew.tcl)
-$(TOP_WORK)/6_eco2.odb: $(TOP_WORK)/eco2.hash $(TOP_WORK)/6_vt.odb
-	@echo openroad top_extract.tcl top_eco.tcl, second round
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_vt_extract.log; exit 1; }
-	@$(TOP_OPENROAD_ENV) TOP_ECO_SOURCE=6_vt TOP_ECO_STAGE=6_eco2 TOP_ECO_BALANCE=0 \
-	  openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco.tcl \
-	  > $(TOP_WORK)/logs/6_eco2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco2.log; exit 1; }
-$(TOP_WORK)/6_vt2.odb: $(TOP_WORK)/vt2.hash $(TOP_WORK)/6_eco2.odb
-	@echo openroad top_extract.tcl top_vt.tcl, second round
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco2 openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco2_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_eco2_extract.log; exit 1; }
-	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco2 TOP_VT_STAGE=6_vt2 TOP_VT_SKEW=1 \
-	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt.tcl \
-	  > $(TOP_WORK)/logs/6_vt2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt2.log; exit 1; }
-# second round's extraction, which the repeaters read
-$(TOP_WORK)/6_vt2.spef: $(TOP_WORK)/vt2.hash $(TOP_WORK)/6_vt2.odb
-	@echo openroad top_extract.tcl, 6_vt2
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt2 openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt2_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_vt2_extract.log; exit 1; }
-# clock repeaters on the long branches of the register trees (flow/scripts/top_rep.tcl), then the
-# repeaters' database extracted in a session of its own
-$(TOP_WORK)/6_rep.odb: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_vt2.odb $(TOP_WORK)/6_vt2.spef
-	@echo openroad top_rep.tcl
-	@$(TOP_OPENROAD_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_rep.tcl \
-	  > $(TOP_WORK)/logs/6_rep.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_rep.log; exit 1; }
-$(TOP_WORK)/6_rep.spef: $(TOP_WORK)/rep.hash $(TOP_WORK)/6_rep.odb
-	@echo openroad top_extract.tcl, 6_rep
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_rep openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_rep_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_rep_extract.log; exit 1; }
-# The build runs one repair with its reroute (6_eco) and then this round. The repair takes in what the
-# tenth pass's later stages added (clock repeaters on long branches, slew buffers on long nets, hold
-# buffers on scan hops), so that one reroute serves. The tenth pass's chain (6_vt, 6_eco2, 6_vt2,
-# 6_rep, each repair with a reroute of about an hour) stays above and is built by name only, since the
-# whole of it does not fit one working session on this machine.
+# Two repair rounds, each with its reroute and then a threshold round on its extraction. The first
+# (6_eco) balances the clock on the route's wires; its reroute moves the clock (core_clk groups up to
+# 49.2 ps from the mean at SS after it in the twelfth pass, against the 34.6 ps aimed at), so the second
+# (6_eco2) repairs on those wires again, adds no balance cell, and routes every net once more.
 $(TOP_WORK)/6_eco.spef: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_eco.odb
 	@echo openroad top_extract.tcl, 6_eco
 	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco openroad -threads $(TOP_THREADS) -no_splash -exit \
@@ -202,7 +151,27 @@ $(TOP_WORK)/6_vt3.odb: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_eco.odb $(TOP_WORK)/6_
 	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco TOP_VT_STAGE=6_vt3 TOP_VT_SKEW=1 \
 	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
 	  > $(TOP_WORK)/logs/6_vt3.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt3.log; exit 1; }
-$(eval $(call top-stage,6_final,finish,6_vt3,top_finish.tcl,$(TOP_THREADS)))
+$(TOP_WORK)/6_vt3.spef: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_vt3.odb
+	@echo openroad top_extract.tcl, 6_vt3
+	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt3 openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt3_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/6_vt3_extract.log; exit 1; }
+$(TOP_WORK)/6_eco2.odb: $(TOP_WORK)/eco2.hash $(TOP_WORK)/6_vt3.odb $(TOP_WORK)/6_vt3.spef
+	@echo openroad top_eco.tcl, second round
+	@$(TOP_OPENROAD_ENV) TOP_ECO_SOURCE=6_vt3 TOP_ECO_STAGE=6_eco2 TOP_ECO_BALANCE=0 \
+	  openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco.tcl \
+	  > $(TOP_WORK)/logs/6_eco2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco2.log; exit 1; }
+$(TOP_WORK)/6_eco2.spef: $(TOP_WORK)/eco2.hash $(TOP_WORK)/6_eco2.odb
+	@echo openroad top_extract.tcl, 6_eco2
+	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco2 openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco2_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/6_eco2_extract.log; exit 1; }
+$(TOP_WORK)/6_vt4.odb: $(TOP_WORK)/vt4.hash $(TOP_WORK)/6_eco2.odb $(TOP_WORK)/6_eco2.spef
+	@echo openroad top_vt3.tcl, second round
+	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco2 TOP_VT_STAGE=6_vt4 TOP_VT_SKEW=1 \
+	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
+	  > $(TOP_WORK)/logs/6_vt4.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt4.log; exit 1; }
+$(eval $(call top-stage,6_final,finish,6_vt4,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
 # top layout stream
@@ -233,7 +202,7 @@ $(TOP_WORK)/reports/4_place_ir.rpt: $(TOP_WORK)/ir.hash $(TOP_WORK)/4_place.odb
 	  || { tail -20 $(TOP_WORK)/logs/4_place_ir.log; exit 1; }
 	@grep -h -A9 "IR report" $(TOP_WORK)/logs/4_place_ir.log > $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt top-eco2 top-vt2 top-rep top-vt3 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-grt top-ir top-picture top-layout-picture top-cts top-global-route top-route top-eco top-vt3 top-eco2 top-vt4 top-final
 top-synth: $(TOP_WORK)/1_synth.odb
 top-floorplan: $(TOP_WORK)/2_floorplan.odb
 top-pdn: $(TOP_WORK)/3_pdn.odb
@@ -244,11 +213,9 @@ top-cts: $(TOP_WORK)/5_cts.odb
 top-global-route: $(TOP_WORK)/6_grt.odb
 top-route: $(TOP_WORK)/6_route.odb
 top-eco: $(TOP_WORK)/6_eco.odb
-top-vt: $(TOP_WORK)/6_vt.odb
-top-eco2: $(TOP_WORK)/6_eco2.odb
-top-vt2: $(TOP_WORK)/6_vt2.odb
-top-rep: $(TOP_WORK)/6_rep.odb
 top-vt3: $(TOP_WORK)/6_vt3.odb
+top-eco2: $(TOP_WORK)/6_eco2.odb
+top-vt4: $(TOP_WORK)/6_vt4.odb
 top-final: $(TOP_WORK)/6_final.gds $(TOP_WORK)/6_final.v
 
 # top views

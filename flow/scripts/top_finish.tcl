@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_balance.tcl]
 source [file join [file dirname [info script]] top_eco_lib.tcl]
 set ::clock_tree_built 1
-load_top $::env(TOP_WORK)/6_vt3.odb
+load_top $::env(TOP_WORK)/6_vt4.odb
 set block [ord::get_db_block]
 
 # fill

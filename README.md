@@ -143,13 +143,15 @@ and mutant checks on both levels, the bank's flow through global placement, `sig
 test on a pin order file with one bus moved (`test-floorplan-order`). `make bank-final` and
 the top's targets in `flow/mgr_top/top.mk` (`top-place`, `top-cts`, `top-route`,
 `top-final`) build the flow stage by stage, each stage rerunning only when the content of
-its inputs changes. After the route the top runs one repair with a full reroute (`6_eco`:
-clock balance, repeaters on long clock branches, slew buffers on long nets, timing repair,
-hold buffers on scan hops between clock leaves) and one threshold round on it (`6_vt3`). The tenth pass's longer chain (`6_vt`, `6_eco2`,
-`6_vt2`, `6_rep` with `flow/scripts/top_rep.tcl`, then `6_vt3` on `6_rep`) stays in the
-tree outside the build; it runs as a whole at commit 93780e6. The top's stages take their
-thread counts from `TOP_THREADS` (12) and `TOP_ROUTE_THREADS` (14, detailed routing and
-the repair round); the counts are part of each stage's hash, so a make with other counts
+its inputs changes. After the route the top runs two repair rounds, each with a full reroute and a threshold round on
+its extraction: `6_eco` (clock balance, repeaters on long clock branches, slew buffers on
+long nets, timing repair, hold buffers on scan hops between clock leaves), then `6_vt3`;
+`6_eco2` (the banks' clocks re-aimed, slew, setup and hold repaired again on the first
+round's final wires, no balance cell), then `6_vt4`. The tenth pass's chain (`6_vt`,
+`6_eco2`, `6_vt2`, `6_rep` with `flow/scripts/top_rep.tcl`, then `6_vt3` on `6_rep`) runs
+as a whole at commit 93780e6; `flow/scripts/top_rep.tcl` stays in the tree outside the
+build. The top's stages take their thread counts from `TOP_THREADS` (12) and
+`TOP_ROUTE_THREADS` (14, detailed routing and the repair rounds); the counts are part of each stage's hash, so a make with other counts
 builds those stages again, and the defaults are the ones the twelfth pass was built with.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
