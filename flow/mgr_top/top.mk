@@ -141,36 +141,31 @@ $(TOP_WORK)/6_eco.odb: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_route.odb
 # (6_eco) balances the clock on the route's wires; its reroute moves the clock (core_clk groups up to
 # 49.2 ps from the mean at SS after it in the twelfth pass, against the 34.6 ps aimed at), so the second
 # (6_eco2) repairs on those wires again, adds no balance cell, and routes every net once more.
-$(TOP_WORK)/6_eco.spef: $(TOP_WORK)/eco.hash $(TOP_WORK)/6_eco.odb
-	@echo openroad top_extract.tcl, 6_eco
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_eco_extract.log; exit 1; }
-$(TOP_WORK)/6_vt3.odb: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_eco.odb $(TOP_WORK)/6_eco.spef
-	@echo openroad top_vt3.tcl
-	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco TOP_VT_STAGE=6_vt3 TOP_VT_SKEW=1 \
-	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
-	  > $(TOP_WORK)/logs/6_vt3.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt3.log; exit 1; }
-$(TOP_WORK)/6_vt3.spef: $(TOP_WORK)/vt3.hash $(TOP_WORK)/6_vt3.odb
-	@echo openroad top_extract.tcl, 6_vt3
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_vt3 openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_vt3_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_vt3_extract.log; exit 1; }
+define top-extract
+$(TOP_WORK)/$(1).spef: $(TOP_WORK)/$(2).hash $(TOP_WORK)/$(1).odb
+	@echo openroad top_extract.tcl, $(1)
+	@$$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=$(1) openroad -threads $$(TOP_THREADS) -no_splash -exit \
+	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/$(1)_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/logs/$(1)_extract.log; exit 1; }
+endef
+# threshold round (flow/scripts/top_vt3.tcl) on a repair's database and its extraction
+define top-threshold
+$(TOP_WORK)/$(2).odb: $(TOP_WORK)/$(3).hash $(TOP_WORK)/$(1).odb $(TOP_WORK)/$(1).spef
+	@echo openroad top_vt3.tcl, $(2)
+	@$$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=$(1) TOP_VT_STAGE=$(2) TOP_VT_SKEW=1 \
+	  openroad -threads $$(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
+	  > $(TOP_WORK)/logs/$(2).log 2>&1 || { tail -20 $(TOP_WORK)/logs/$(2).log; exit 1; }
+endef
+$(eval $(call top-extract,6_eco,eco))
+$(eval $(call top-threshold,6_eco,6_vt3,vt3))
+$(eval $(call top-extract,6_vt3,vt3))
 $(TOP_WORK)/6_eco2.odb: $(TOP_WORK)/eco2.hash $(TOP_WORK)/6_vt3.odb $(TOP_WORK)/6_vt3.spef
 	@echo openroad top_eco.tcl, second round
 	@$(TOP_OPENROAD_ENV) TOP_ECO_SOURCE=6_vt3 TOP_ECO_STAGE=6_eco2 TOP_ECO_BALANCE=0 \
 	  openroad -threads $(TOP_ROUTE_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_eco.tcl \
 	  > $(TOP_WORK)/logs/6_eco2.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_eco2.log; exit 1; }
-$(TOP_WORK)/6_eco2.spef: $(TOP_WORK)/eco2.hash $(TOP_WORK)/6_eco2.odb
-	@echo openroad top_extract.tcl, 6_eco2
-	@$(TOP_OPENROAD_ENV) TOP_EXTRACT_STAGE=6_eco2 openroad -threads $(TOP_THREADS) -no_splash -exit \
-	  $(TOP_SCRIPTS)/top_extract.tcl > $(TOP_WORK)/logs/6_eco2_extract.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/logs/6_eco2_extract.log; exit 1; }
-$(TOP_WORK)/6_vt4.odb: $(TOP_WORK)/vt4.hash $(TOP_WORK)/6_eco2.odb $(TOP_WORK)/6_eco2.spef
-	@echo openroad top_vt3.tcl, second round
-	@$(TOP_OPENROAD_ENV) TOP_VT_SOURCE=6_eco2 TOP_VT_STAGE=6_vt4 TOP_VT_SKEW=1 \
-	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_SCRIPTS)/top_vt3.tcl \
-	  > $(TOP_WORK)/logs/6_vt4.log 2>&1 || { tail -20 $(TOP_WORK)/logs/6_vt4.log; exit 1; }
+$(eval $(call top-extract,6_eco2,eco2))
+$(eval $(call top-threshold,6_eco2,6_vt4,vt4))
 $(eval $(call top-stage,6_final,finish,6_vt4,top_finish.tcl,$(TOP_THREADS)))
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 
