@@ -110,11 +110,11 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - run
    * - ``core_clk``
      - 941 ps / 10 ns
-     - top registers 675.5 to 745.3 ps (mean 699.8 ps); bank registers at means of 687.6 to 709.1 ps
-     - clock-level check (``make check-clock-levels``) on the final netlists of the twelfth pass, ``837845a``
+     - top registers 669.5 to 742.1 ps (mean 697.3 ps); bank registers at means of 680.9 to 705.6 ps
+     - clock-level check (``make check-clock-levels``) on the final netlists of the thirteenth pass, ``66902fd``
    * - ``ring_clk``
      - 5.0 ns / 10 ns
-     - top registers 526.7 to 567.3 ps (mean 545.1 ps); bank means 563.1 to 582.4 ps
+     - top registers 531.7 to 567.2 ps (mean 549.1 ps); bank means 565.7 to 582.2 ps
      - as above
    * - ``core_clk`` / ``ring_clk`` inside the bank
      - 
@@ -122,10 +122,10 @@ asynchronous to each other, and in shift mode both run at 100 MHz.
      - bank views of ``56ddc82``
 
 The top's tree is balanced on its extracted arrivals after routing (``doc/spec.rst``,
-Clocking). In the twelfth pass the eight banks' ``core_clk`` means lie from 12.2 ps before
-to 9.3 ps after the top registers' mean at SS, and the clock-level check fails at 56.3 ps
-against 50 (banks 2, 3 and 6 are early); on ``ring_clk`` they lie 18.0 to 37.3 ps after it,
-and that check fails at 72.0 ps.
+Clocking). In the thirteenth pass the eight banks' ``core_clk`` means lie from 16.4 ps before
+to 8.3 ps after the top registers' mean at SS, and the clock-level check passes at 43.2 ps
+against 50; on ``ring_clk`` they lie 16.6 to 33.1 ps after it, and that check fails at
+64.4 ps (banks 0 and 4 lie 13 to 17 ps before the other six).
 
 Resets
 ------
@@ -343,8 +343,8 @@ cover.
 Eight placements
 ~~~~~~~~~~~~~~~~
 
-Flat timing of the twelfth pass (``boundary_by_bank.csv`` of ``scripts/flat_timing.py`` on the
-final netlists of ``837845a``, both netlists with every bank's SPEF) gives the worst slack of each
+Flat timing of the thirteenth pass (``boundary_by_bank.csv`` of ``scripts/flat_timing.py`` on the
+final netlists of ``66902fd``, both netlists with every bank's SPEF) gives the worst slack of each
 bank's boundary paths over its groups (from the top, to the top, from other banks), with the
 group in parentheses. The bank netlist is the same at all eight placements, so the differences
 come from the top's wires and the clock arrival at each bank.
@@ -360,170 +360,170 @@ come from the top's wires and the clock arrival at each bank.
    * - ``u_bank0``
      - func
      - slow
-     - +180.3 (from top)
-     - +83.3 (to top)
+     - +91.4 (from top)
+     - +47.3 (to top)
    * - ``u_bank0``
      - func
      - fast
-     - +327.2 (from top)
-     - +8.5 (from top)
+     - +234.2 (from top)
+     - +32.0 (to top)
    * - ``u_bank0``
      - shift
      - slow
-     - +5316.0 (from top)
-     - +83.3 (to top)
+     - +5324.4 (from top)
+     - +47.3 (to top)
    * - ``u_bank0``
      - shift
      - fast
-     - +5544.7 (from top)
-     - +8.5 (from top)
+     - +5548.6 (from top)
+     - +32.0 (to top)
    * - ``u_bank1``
      - func
      - slow
-     - +82.2 (from top)
-     - +7.8 (to top)
+     - +59.2 (from top)
+     - -0.5 (to top)
    * - ``u_bank1``
      - func
      - fast
-     - +247.7 (from top)
-     - -3.7 (from top)
+     - +224.3 (from top)
+     - -6.0 (to top)
    * - ``u_bank1``
+     - shift
+     - slow
+     - +5493.8 (from top)
+     - -0.5 (to top)
+   * - ``u_bank1``
+     - shift
+     - fast
+     - +5654.8 (from top)
+     - -6.0 (to top)
+   * - ``u_bank2``
+     - func
+     - slow
+     - +43.3 (to top)
+     - +12.4 (to top)
+   * - ``u_bank2``
+     - func
+     - fast
+     - +252.1 (from top)
+     - +17.6 (from top)
+   * - ``u_bank2``
      - shift
      - slow
      - +5516.4 (from top)
-     - +7.8 (to top)
-   * - ``u_bank1``
-     - shift
-     - fast
-     - +5677.6 (from top)
-     - -3.7 (from top)
-   * - ``u_bank2``
-     - func
-     - slow
-     - +55.1 (from top)
-     - -10.0 (to top)
-   * - ``u_bank2``
-     - func
-     - fast
-     - +223.6 (from top)
-     - -3.9 (to top)
-   * - ``u_bank2``
-     - shift
-     - slow
-     - +5489.3 (from top)
-     - -10.0 (to top)
+     - +12.4 (to top)
    * - ``u_bank2``
      - shift
      - fast
-     - +5653.5 (from top)
-     - -3.9 (to top)
+     - +5682.6 (from top)
+     - +17.6 (from top)
    * - ``u_bank3``
      - func
      - slow
-     - +35.2 (from top)
-     - -14.5 (to top)
+     - +50.0 (to top)
+     - +47.5 (to top)
    * - ``u_bank3``
      - func
      - fast
-     - +301.8 (from top)
-     - -14.1 (to top)
+     - +312.6 (from top)
+     - +27.9 (to top)
    * - ``u_bank3``
      - shift
      - slow
-     - +5600.9 (from top)
-     - -14.5 (to top)
+     - +5620.2 (from top)
+     - +47.5 (to top)
    * - ``u_bank3``
      - shift
      - fast
-     - +5731.7 (from top)
-     - -14.1 (to top)
+     - +5743.0 (from top)
+     - +27.9 (to top)
    * - ``u_bank4``
+     - func
+     - slow
+     - +41.2 (from top)
+     - +17.2 (to top)
+   * - ``u_bank4``
+     - func
+     - fast
+     - +220.8 (from top)
+     - +2.1 (to top)
+   * - ``u_bank4``
+     - shift
+     - slow
+     - +5260.2 (from top)
+     - +17.2 (to top)
+   * - ``u_bank4``
+     - shift
+     - fast
+     - +5511.5 (from top)
+     - +2.1 (to top)
+   * - ``u_bank5``
+     - func
+     - slow
+     - +58.4 (from top)
+     - +0.6 (to top)
+   * - ``u_bank5``
+     - func
+     - fast
+     - +216.9 (from top)
+     - -2.3 (to top)
+   * - ``u_bank5``
+     - shift
+     - slow
+     - +5493.0 (from top)
+     - +0.6 (to top)
+   * - ``u_bank5``
+     - shift
+     - fast
+     - +5647.4 (from top)
+     - -2.3 (to top)
+   * - ``u_bank6``
      - func
      - slow
      - +48.8 (from top)
-     - +18.7 (to top)
-   * - ``u_bank4``
-     - func
-     - fast
-     - +231.1 (from top)
-     - +4.4 (from top)
-   * - ``u_bank4``
-     - shift
-     - slow
-     - +5245.6 (from top)
-     - +18.7 (to top)
-   * - ``u_bank4``
-     - shift
-     - fast
-     - +5504.4 (from top)
-     - +4.4 (from top)
-   * - ``u_bank5``
-     - func
-     - slow
-     - +30.4 (from top)
-     - +6.3 (to top)
-   * - ``u_bank5``
-     - func
-     - fast
-     - +216.5 (from top)
-     - -5.8 (from top)
-   * - ``u_bank5``
-     - shift
-     - slow
-     - +5464.6 (from top)
-     - +6.3 (to top)
-   * - ``u_bank5``
-     - shift
-     - fast
-     - +5646.4 (from top)
-     - -5.8 (from top)
-   * - ``u_bank6``
-     - func
-     - slow
-     - +28.8 (from top)
-     - -39.4 (to top)
+     - +18.9 (to top)
    * - ``u_bank6``
      - func
      - fast
-     - +187.8 (from top)
-     - -17.7 (to top)
+     - +208.3 (from top)
+     - +7.6 (from top)
    * - ``u_bank6``
      - shift
      - slow
-     - +5463.0 (from top)
-     - -39.4 (to top)
+     - +5483.4 (from top)
+     - +18.9 (to top)
    * - ``u_bank6``
      - shift
      - fast
-     - +5617.7 (from top)
-     - -17.7 (to top)
+     - +5638.7 (from top)
+     - +7.6 (from top)
    * - ``u_bank7``
      - func
      - slow
-     - +51.3 (from top)
-     - +3.4 (to top)
+     - +39.0 (from top)
+     - +0.8 (to top)
    * - ``u_bank7``
      - func
      - fast
-     - +250.6 (from top)
-     - +7.5 (to top)
+     - +264.8 (from top)
+     - +12.5 (to top)
    * - ``u_bank7``
      - shift
      - slow
-     - +5316.6 (to top)
-     - +3.4 (to top)
+     - +5321.3 (to top)
+     - +0.8 (to top)
    * - ``u_bank7``
      - shift
      - fast
-     - +5556.7 (to top)
-     - +7.5 (to top)
+     - +5559.5 (to top)
+     - +12.5 (to top)
 
-Every path from the top into a bank meets setup (at least +28.8 ps at SS, into ``u_bank6``).
-Hold misses on paths from banks 6, 3 and 2 to the top at SS, by 39.4, 14.5 and 10.0 ps
-(``u_bank6``'s ``cpy_dlid`` into the response crossbar's ``gen_buffer[6]`` entries), and at
-FF into banks 5 and 1 by 5.8 and 3.7 ps (their ``core_reset`` registers). The budgets above
-therefore do not yet hold at every placement; the causes and next steps are in
-``runs/top_route.rst`` (twelfth pass).
+Every path from the top into a bank meets setup (at least +39.0 ps at SS, into ``u_bank7``).
+Hold misses on paths from banks 1 and 5 to the top: from ``u_bank1`` by 0.5 ps at SS and
+6.0 ps at FF, from ``u_bank5`` by 2.3 ps at FF (their ``cpy_port`` and ``cpy_slid`` outputs
+into the response crossbar's ``middle_descriptor`` registers); no path into a bank misses.
+The budgets above therefore do not yet hold at every placement; the causes are in
+``runs/top_route.rst`` (thirteenth pass).
 
 Latency by bank
 ---------------
@@ -542,7 +542,7 @@ bank in its sustained workload (``scripts/check_latency.py`` holds it to 14 cycl
 
 Run: the bench of the bank's sign-off run on ``5671548``, which tests the banks through the
 top (figures ``bench_first_copy_latency_bank0`` to ``_bank7``); the top's own sign-off bench
-gave the same on ``bb1c887``.
+gave the same on ``66902fd`` (thirteenth pass; ``scripts/check_latency.py`` passes on it).
 
 Software
 --------
@@ -669,10 +669,9 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure. The bank of main signs off
-(``SIGNOFF PASS`` on ``5671548``). The top's twelfth pass, the layout of the current RTL
-(``runs/top_route.rst``), does not yet: its figures below are from the sign-off command's
-slack and electrical checks and the own checks on ``837845a``; the rest of the sign-off run
-has not been made on it. Release 1.0's views carry the older figures of
+(``SIGNOFF PASS`` on ``5671548``). The top's thirteenth pass, the layout of the current RTL
+(``runs/top_route.rst``), does not yet: its figures below are from the whole sign-off run and
+the own checks on ``66902fd``, whose other checks pass. Release 1.0's views carry the older figures of
 that record's fourth pass.
 
 .. list-table::
@@ -683,19 +682,19 @@ that record's fourth pass.
      - state
    * - top
      - slack
-     - setup -1.6 ps at SS (1 endpoint); hold -30.4 ps at SS, -14.5 ps at TT and -13.9 ps at FF (663, 430 and 678 endpoints, worst from ``u_bank6`` into the response crossbar and the ``link_state`` inputs at FF); from the bank's views
+     - setup -1.6 ps at SS (1 endpoint); hold passes at SS and TT, -1.1 ps at FF on 7 ``link_state`` inputs; from the bank's views
+   * - top
+     - clocks
+     - ``core_clk`` port skew at FF 48.5 ps against 47.05 ps, on the link state's port registers
    * - top
      - electrical
-     - 2 pins over the 320 ps slew limit at SS (worst 403.0 ps), 2 at TT, 1 at FF; no bank pin over
+     - 2 pins over the 320 ps slew limit at SS (worst 332.3 ps), none at TT or FF; no bank pin over
    * - top
      - flat timing
-     - setup -2.7 ps at SS; hold -39.4 ps at SS and -17.7 ps at FF (bank 6 into the response crossbar), -5.8 ps at FF inside ``u_bank5``
+     - setup -2.6 ps at SS; hold -0.5 ps at SS and -6.0 ps at FF (banks 1 and 5 into the response crossbar); none inside a bank
    * - top
      - clock levels
-     - ``core_clk`` 56.3 ps and ``ring_clk`` 72.0 ps from the mean skew at SS, limit 50 ps
-   * - top
-     - sign-off run
-     - only slack and electrical have run on the twelfth pass
+     - ``ring_clk`` 64.4 ps from the mean skew at SS, limit 50 ps; ``core_clk`` passes at 43.2 ps
    * - top
      - record
      - the top has no passing run, and ``make signoff`` has not run in one go

@@ -170,6 +170,75 @@ read-back's worst (``ring_out_data[2]``) is 18.6 ps below sign-off's; that diffe
 not traced. The arc from ``core_clk`` to ``desc0_valid`` in the top's Liberty reads 726.2
 ps at slow, 550.9 ps at typical and 450.0 ps at fast.
 
+Thirteenth pass hand-off
+------------------------
+
+``make handoff handoff-readback`` on main at ``270bfb3`` (the thirteenth pass: flow of
+``66902fd``, the bank of ``0e4492f`` signed off on ``5671548``) wrote 18 views of both levels
+after the top's whole sign-off run of ``66902fd``, with nothing rebuilt, and read every one
+back on 2 threads in about 10 minutes::
+
+    hand-off of 270bfb3, written 2026-12-26 09:35:59 UTC, 18 views of mgr_bank, mgr_top
+    mgr_top gds 170,236,992 bytes, lef 160,048, liberty slow / typical / fast 637,113 / 635,023 / 634,747
+    mgr_top netlist 9,573,046, spef 125,452,147, sdc func 3,950, shift 2,326
+    pass  hand-off read-back, 18 views of mgr_bank, mgr_top
+
+The top's stream holds 255 cells with ``mgr_top`` as the only top cell, 689.688 x 416.340
+um, the memories' four cells empty; its abstract has 649 inputs and 275 outputs. The arc
+from ``core_clk`` to ``desc0_valid`` of the test placement reads 949.7 ps at slow, 711.0 ps
+at typical and 574.7 ps at fast. OpenSTA timed the top's netlist, SPEF and SDC of each mode
+and corner against the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - sign-off
+     - hold (ps)
+     - sign-off
+   * - func
+     - slow
+     - -2.6
+     - -1.6
+     - +8.7
+     - +8.9
+   * - func
+     - typical
+     - +144.3
+     - +144.3
+     - +3.7
+     - +3.9
+   * - func
+     - fast
+     - +205.6
+     - +204.8
+     - -2.6
+     - -1.1
+   * - shift
+     - slow
+     - +5,282.9
+     - +5,291.9
+     - +8.7
+     - +8.9
+   * - shift
+     - typical
+     - +5,433.8
+     - +5,443.1
+     - +3.7
+     - +3.9
+   * - shift
+     - fast
+     - +5,532.0
+     - +5,539.6
+     - -0.3
+     - -1.1
+
+Setup at SS is the same path in both (into ``u_request_crossbar.station_request0[0]``), 1.0
+ps apart; hold at FF is the same ``link_state`` input path, 1.5 ps worse in the read-back.
+The cause of the two differences was not traced.
+
 Eleventh pass hand-off
 ----------------------
 

@@ -253,3 +253,34 @@ The databases of the repair round and after were kept (they are the new script's
 dates were set in chain order so that make takes them as current. Scripts of a stage are not
 to be edited while a make that reaches it runs. The top's views and the whole sign-off run
 were not made in the session.
+
+Thirteenth pass: the second repair round and the whole top sign-off run
+-----------------------------------------------------------------------
+
+The next session added the second repair round to the top's build and ran it on the twelfth
+pass's databases, which make took as current up to ``6_vt3``; the bank was not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+   * - top: extraction of ``6_vt3``
+     - 2 min
+   * - top: second repair round (``6_eco2``), reroute 1 h 15 min of it
+     - 1 h 33 min
+   * - top: extraction, threshold round (``6_vt4``), final stage, stream
+     - 15 min
+   * - top: views (``make top-views``, one session a corner)
+     - 4 min
+   * - top: own checks (floorplan, SLVT, scan, reset, flat timing, clock levels), beside the sign-off run
+     - 24 min
+   * - top: whole sign-off run (``-j 12``, ``--record``), DRC the last check to end
+     - 48 min 48 s
+   * - hand-off (``make handoff handoff-readback``, 2 threads, beside the records)
+     - about 10 min
+
+With the bank (47 min and 24 min of sign-off), the top's stages from synthesis (4 h 20 min
+for the twelfth pass's chain and 1 h 50 min for the second round) and a sign-off run of
+about 50 minutes, a whole ``make signoff`` with this chain comes to about 8 h 10 min on this
+machine, more than one working session; it has not run in one go.

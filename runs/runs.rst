@@ -14,7 +14,7 @@ equivalence check), ``edae5fa`` takes the pop off the descriptor buffers' head g
 core resets and resets ``cpy_last`` and ``cpy_drop`` with ``cpy_valid`` (the bank's port
 rule at a core reset), and ``83efb7c`` starts the cold reset after 38 ring edges, so that
 overlaps of both resets under 32 ring cycles keep the command. The bank runs from
-``0e4492f`` and the top's twelfth pass are on that RTL; the earlier rows are not.
+``0e4492f`` and the top's twelfth and thirteenth passes are on that RTL; the earlier rows are not.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +447,16 @@ overlaps of both resets under 32 ring cycles keep the command. The bank runs fro
      - -13.9 (sign-off, FF), -30.4 (SS); -17.7 flat (FF), -39.4 (SS)
      - 0
      - 0 markers; DRC not run
+     - 
+     - ``top_route.rst``
+   * - top
+     - thirteenth pass (the twelfth pass's ``6_vt3`` with the second repair round and its threshold round, ``66902fd`` flow)
+     - GDS, views, whole sign-off run (SIGNOFF FAIL on slack, clocks, electrical), own checks, hand-off
+     - -1.6 (sign-off); -2.6 flat
+     - -1.6 (sign-off)
+     - -1.1 (sign-off, FF), pass at SS and TT; -6.0 flat (FF), -0.5 (SS)
+     - 0
+     - 0 markers; DRC 0
      - 
      - ``top_route.rst``
 

@@ -12,7 +12,7 @@ clock. It is built in ASAP7 at 941 ps (1.0625 GHz) as two levels: the bank parti
 
 ![mgr_top routed](runs/mgr_top_layout.png)
 
-The routed top of the twelfth pass (the flow of `837845a` on the bank of `0e4492f`'s RTL,
+The routed top of the thirteenth pass (the flow of `66902fd` on the bank of `0e4492f`'s RTL,
 `make top-layout-picture`): the eight banks as outlines above and below the spine's cells
 and wiring, and the pins on the west, east and north edges; the supply nets and the M8 and
 M9 straps are hidden.
@@ -24,17 +24,29 @@ M9 straps are hidden.
   at FF, static drop 0.35%; runs/bank_route.rst, runs/signoff.csv). Its timing views carry
   the kit's 320 ps `max_transition` on every input, so the top's electrical check judges
   the edge at the banks' pins.
-- `mgr_top`: not signed off. The twelfth pass, the layout of the current RTL with the bank
-  above (`make top-final` of 837845a from synthesis), has run two checks of the sign-off
-  command (`signoff run --only slack,electrical,clocks,goals`, whose clocks and goals checks
-  were stopped unfinished): setup -1.6 ps at SS on one endpoint; hold -30.4 ps at SS, -14.5
-  ps at TT and -13.9 ps at FF on 663, 430 and 678 endpoints; 2 pins over the 320 ps slew
-  limit at SS (worst 403.0 ps), none at a bank pin. The die is 287,145 um2 by the floorplan
-  check, within the goal of 287,200. Of the own checks, flat timing fails (setup -2.7 ps at
-  SS, hold -39.4 ps at SS and -17.7 ps at FF) and so does the clock-level check (core_clk
-  56.3 ps, ring_clk 72.0 ps, limit 50); scan, reset, floorplan and SLVT share pass. The
-  whole sign-off run (DRC, LVS, drop, gate simulation, mutants), the top's views and the
-  hand-off have not been made on this layout (runs/top_route.rst, "Twelfth pass").
+- `mgr_top`: not signed off. The thirteenth pass, the layout of the current RTL with the bank
+  above (the twelfth pass's `make top-final` of 837845a from synthesis, then the second
+  repair round of 66902fd on it), has had the whole sign-off run on 66902fd (`SIGNOFF FAIL`
+  on slack, clocks and electrical; DRC, LVS, drop, gate simulation, mutants and goals pass):
+  setup -1.6 ps at SS on one endpoint; hold passes at SS and TT, -1.1 ps at FF on 7 of the
+  link state's inputs; port skew at FF 48.5 ps against 47.05 on the same registers; 2 pins
+  over the 320 ps slew limit at SS (worst 332.3 ps), none at TT or FF and none at a bank pin.
+  The die is 287,145 um2, within the goal of 287,200. Of the own checks, flat timing fails
+  (setup -2.6 ps at SS, hold -0.5 ps at SS and -6.0 ps at FF) and so does ring_clk's clock
+  level (64.4 ps, limit 50; core_clk passes at 43.2 ps); scan, reset, floorplan and SLVT
+  share pass (runs/top_route.rst, "Thirteenth pass").
+  Four figures stay worse than the tenth pass's, each with the same cause where it is the
+  link state: hold at FF (-1.1 ps against -0.8) and core_clk's port skew at FF (48.5 ps; the
+  tenth pass passed), because the link state's port registers hang below a long clock branch
+  and lie about 100 ps after the inputs' reference register at FF, with up to nine hold
+  buffers on their inputs already and 21.9 to 24.9 ps of setup left at SS, less than one more
+  hold buffer adds there (28 to 31 ps); flat setup (-2.6 ps against
+  -1.9), on a path that carries three hold buffers for its endpoint's hold and keeps one
+  `_R` gate, which the threshold round, making a cell faster only where hold keeps its
+  margin, left as it was; and ring_clk's clock level
+  (64.4 ps against 43.2), since each bank's ring port registers spread over about 55 ps and
+  banks 0 and 4 lie 13 to 17 ps before the other six. The threshold round did not move them
+  further, and a new cell needs a reroute, which moves the clock again.
 - `make signoff` has not run in one go from a clean checkout (runs/make_signoff.rst).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -49,8 +61,8 @@ signed off (the bank read `SIGNOFF OPEN` on one slew pin 2.8 ps over the limit, 
 no later release is declared until one `make signoff` from a clean checkout gives its figures.
 
 The hand-off views are written by `make handoff` from the build and read back by
-`make handoff-readback` (runs/handoff.rst, doc/integration.rst). The last hand-off read back
-in full is the eleventh pass's, written at 0f05efa; none has been written for the twelfth:
+`make handoff-readback` (runs/handoff.rst, doc/integration.rst). The last hand-off is the
+thirteenth pass's, written at 270bfb3 and read back in full:
 
 | view | bank | top | made by |
 |---|---|---|---|
@@ -67,9 +79,7 @@ in full is the eleventh pass's, written at 0f05efa; none has been written for th
 Figures are from the runs named, on the commit given; runs/ holds their records. Timing
 through the fakeram macros rests on their typical-only model and is an estimate. Both
 levels' figures are of the current RTL: the bank's layout of 0e4492f's RTL and the top's
-twelfth pass (flow of 837845a), signed off or checked on the commits named. Rows marked
-"eleventh pass" come from the previous top layout, on the bank before 83efb7c, and have not
-run on the twelfth.
+thirteenth pass (flow of 66902fd), signed off or checked on the commits named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -77,31 +87,31 @@ run on the twelfth.
 | copies per cycle | at least 2.0 | 2.000 | as above |
 | first-copy latency, every bank | at most 14 cycles | 12 at each of the eight banks | as above (`bench_first_copy_latency_bank0` to `_bank7`) |
 | bench coverage | 90% of lines and branches | 100% and 100% | the bank's sign-off run, 5671548 |
-| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | top sign-off run, eleventh pass, bb1c887, default draw (doc/verification.rst); not run on the twelfth pass |
+| mutants caught, top | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | top sign-off run, thirteenth pass, 66902fd, default draw (doc/verification.rst) |
 | mutants caught, bank | 85% all, 70% control | 100% (30 of 30), 100% (20 of 20) | the bank's sign-off run, 5671548 |
 | bank cells | about 18,000 | 18,848 synthesized at `RQ_DEPTH` 6 | bank sign-off run, 5671548 (runs/signoff.csv) |
-| top cells | about 17,500 (plan 21,000) | 47,666 synthesized besides the banks (the top's synthesized netlist is unchanged since the eleventh pass); 46,827 at 97c8632, 61% of them in the response crossbar | top sign-off run, eleventh pass, bb1c887; `make top-units`, 97c8632 (doc/spec.rst, Size) |
+| top cells | about 17,500 (plan 21,000) | 47,666 synthesized besides the banks (the top's synthesized netlist is unchanged since the eleventh pass); 46,827 at 97c8632, 61% of them in the response crossbar | top sign-off run, thirteenth pass, 66902fd; `make top-units`, 97c8632 (doc/spec.rst, Size) |
 | bank setup and hold, routed | not negative in every mode and corner | +47.5 ps at SS, +4.2 ps at FF | bank sign-off run, 5671548, `SIGNOFF PASS` (runs/bank_route.rst) |
 | bank slew, routed | at most 320 ps at SS | no pin over | as above |
 | bank static drop | at most 0.5% | 0.35% | as above |
-| top setup and hold, routed | not negative in every mode and corner | setup -1.6 ps at SS (1 endpoint); hold -30.4 ps at SS (663 endpoints, TNS -9.468 ns), -14.5 ps at TT (430), -13.9 ps at FF (678); the same in shift mode | `signoff run --only slack,electrical,clocks,goals`, twelfth pass, 837845a (runs/top_route.rst); open: the one repair round's reroute moves the clock, and no second round follows |
-| flat timing across the levels | not negative | setup -2.7 ps at SS, hold -39.4 ps at SS and -17.7 ps at FF; -5.8 ps at FF inside `u_bank5` | `scripts/flat_timing.py` on the final netlists and SPEF, twelfth pass, 837845a; open |
-| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 56.3 ps, ring_clk 72.0 ps; fail (the eleventh pass passed at 47.0 and 39.2 ps) | `scripts/flat_timing.py --clock-levels`, twelfth pass, 837845a; open |
-| top port-register skew and clock slew | at most 47 ps; at most 60 ps | core_clk port skew 27.3 ps at SS on the eleventh pass; the twelfth pass's clocks check was stopped unfinished | `signoff run --only slack,electrical,clocks,goals`, twelfth pass, 837845a |
-| top slew, routed | at most 320 ps at SS | 2 pins over at SS, worst 403.0 ps (`wire27521/A`); 2 at TT, 1 at FF; no bank pin over | as above; open |
-| top routing and DRC | no marker | router 0 markers on the twelfth pass; DRC not run on it (passed on the eleventh pass, 588 of 2,940 windows) | twelfth pass's route log; top sign-off run, eleventh pass, bb1c887 |
-| top LVS | every n-well tapped, no short | passed on the eleventh pass; not run on the twelfth | top sign-off run, eleventh pass, bb1c887 |
-| top static drop | at most 1.5% | 1.10% on VDD, 1.24% on VSS on the eleventh pass; not run on the twelfth | as above |
-| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | bank sign-off run, 5671548; top sign-off run, eleventh pass, bb1c887 (the top's synthesized netlist is unchanged since) |
-| gate simulation | the bench on both netlists, from three random starts and all ones | 24 of 24 on the eleventh pass; not run on the twelfth | as above |
-| die area | at most 287,200 um2 | 287,145 um2 (689.688 x 416.340 um) | `scripts/check_floorplan.tcl` on the final top, twelfth pass, 837845a; the sign-off's goals check was stopped unfinished |
+| top setup and hold, routed | not negative in every mode and corner | setup -1.6 ps at SS (1 endpoint); hold passes at SS and TT, -1.1 ps at FF (7 link state inputs, TNS -3.8 ps); the same in shift mode | top sign-off run, thirteenth pass, 66902fd (runs/top_route.rst); open |
+| flat timing across the levels | not negative | setup -2.6 ps at SS, hold -0.5 ps at SS and -6.0 ps at FF; none negative inside a bank | `scripts/flat_timing.py` on the final netlists and SPEF, thirteenth pass, 66902fd; open |
+| clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 43.2 ps, ring_clk 64.4 ps; ring_clk fails (the tenth pass passed at 43.2 ps) | `scripts/flat_timing.py --clock-levels`, thirteenth pass, 66902fd; open |
+| top port-register skew and clock slew | at most 47.05 ps (5% of the period); at most 60 ps | core_clk port skew 48.5 ps at FF (27 of 1,956 port registers, the link state's); clock slew 36.1 ps | top sign-off run, thirteenth pass, 66902fd; open |
+| top slew, routed | at most 320 ps at SS | 2 pins over at SS, worst 332.3 ps (`_46842_/A`); none at TT or FF; no bank pin over | as above; open |
+| top routing and DRC | no marker | router 0 markers; DRC 0 on 580 of 2,898 windows | top sign-off run, thirteenth pass, 66902fd |
+| top LVS | every n-well tapped, no short | pass | as above |
+| top static drop | at most 1.5% | 1.10% on VDD, 1.24% on VSS | as above |
+| equivalence and RTL checks | pass | pass, with the banks' chains wired in the RTL | bank sign-off run, 5671548; top sign-off run, thirteenth pass, 66902fd |
+| gate simulation | the bench on both netlists, from three random starts and all ones | 24 of 24 | top sign-off run, thirteenth pass, 66902fd |
+| die area | at most 287,200 um2 | 287,145 um2 (689.688 x 416.340 um) | top sign-off run (goals), thirteenth pass, 66902fd |
 | bank starting utilization | 52% | 51.7% | floorplan check, 0e4492f |
-| SLVT share | at most 25% at each level | bank 10.4% (2,405 of 23,157 cells), top 8.2% (5,610 of 68,634 cells), both routed | scripts/check_slvt.tcl on the final databases, twelfth pass, 837845a |
-| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check on the final top, twelfth pass, 837845a |
+| SLVT share | at most 25% at each level | bank 10.4% (2,405 of 23,157 cells), top 8.2% (5,744 of 69,795 cells), both routed | scripts/check_slvt.tcl on the final databases, thirteenth pass, 66902fd |
+| channels between banks | at most 12 um | 10.03 to 10.08 um | floorplan check on the final top, thirteenth pass, 66902fd |
 | outlines | bank at 52%, top about 1.6:1 | bank 152.496 x 153.360 um, top 689.688 x 416.340 um (1.66:1) | as above |
-| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists, twelfth pass, 837845a |
-| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists, twelfth pass, 837845a |
-| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top not, and its whole run not yet made on the twelfth pass | bank sign-off run, 5671548; signoff/pending |
+| scan chains shift | every chain | bank 5 of 5, top 10 of 10 | `scripts/scan_shift_sim.py` on the final netlists, thirteenth pass, 66902fd |
+| no unknown control output after reset | both levels | passes at both levels | `scripts/reset_sim.py` on the final netlists, thirteenth pass, 66902fd |
+| everything else in the limits | SIGNOFF PASS at both levels | bank signed off; top `SIGNOFF FAIL` on slack, clocks and electrical, every other check passes | bank sign-off run, 5671548; top sign-off run, thirteenth pass, 66902fd; signoff/pending |
 
 The RTL was frozen at commit 6ea27f8, with three later changes, each named by the report that
 asked for it: 86561c6 wires the banks' scan chains in the top's RTL, for the equivalence
@@ -152,7 +162,8 @@ round's final wires, no balance cell), then `6_vt4`. The tenth pass's chain (`6_
 as a whole at commit 93780e6; `flow/scripts/top_rep.tcl` stays in the tree outside the
 build. The top's stages take their thread counts from `TOP_THREADS` (12) and
 `TOP_ROUTE_THREADS` (14, detailed routing and the repair rounds); the counts are part of each stage's hash, so a make with other counts
-builds those stages again, and the defaults are the ones the twelfth pass was built with.
+builds those stages again, and the defaults are the ones the twelfth and thirteenth passes
+were built with.
 
 `make signoff` rebuilds both levels from the RTL to GDS and views, runs the sign-off command
 on `signoff/mgr_bank.toml` and `signoff/mgr_top.toml`, and then the project's own checks,
