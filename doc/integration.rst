@@ -685,7 +685,7 @@ that record's fourth pass.
      - setup -1.6 ps at SS (1 endpoint); hold passes at SS and TT, -1.1 ps at FF on 7 ``link_state`` inputs; from the bank's views
    * - top
      - clocks
-     - ``core_clk`` port skew at FF 48.5 ps against 47.05 ps, on the link state's port registers
+     - ``core_clk`` port skew at FF 48.5 ps against 47.05 ps (27 port registers over, worst the link state's ``link_pin[77]``)
    * - top
      - electrical
      - 2 pins over the 320 ps slew limit at SS (worst 332.3 ps), none at TT or FF; no bank pin over

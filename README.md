@@ -29,7 +29,7 @@ M9 straps are hidden.
   repair round of 66902fd on it), has had the whole sign-off run on 66902fd (`SIGNOFF FAIL`
   on slack, clocks and electrical; DRC, LVS, drop, gate simulation, mutants and goals pass):
   setup -1.6 ps at SS on one endpoint; hold passes at SS and TT, -1.1 ps at FF on 7 of the
-  link state's inputs; port skew at FF 48.5 ps against 47.05 on the same registers; 2 pins
+  link state's inputs; port skew at FF 48.5 ps against 47.05, worst on the same registers; 2 pins
   over the 320 ps slew limit at SS (worst 332.3 ps), none at TT or FF and none at a bank pin.
   The die is 287,145 um2, within the goal of 287,200. Of the own checks, flat timing fails
   (setup -2.6 ps at SS, hold -0.5 ps at SS and -6.0 ps at FF) and so does ring_clk's clock
@@ -97,7 +97,7 @@ thirteenth pass (flow of 66902fd), signed off or checked on the commits named.
 | top setup and hold, routed | not negative in every mode and corner | setup -1.6 ps at SS (1 endpoint); hold passes at SS and TT, -1.1 ps at FF (7 link state inputs, TNS -3.8 ps); the same in shift mode | top sign-off run, thirteenth pass, 66902fd (runs/top_route.rst); open |
 | flat timing across the levels | not negative | setup -2.6 ps at SS, hold -0.5 ps at SS and -6.0 ps at FF; none negative inside a bank | `scripts/flat_timing.py` on the final netlists and SPEF, thirteenth pass, 66902fd; open |
 | clock levels | port-register pairs within 50 ps of the mean skew at SS | core_clk 43.2 ps, ring_clk 64.4 ps; ring_clk fails (the tenth pass passed at 43.2 ps) | `scripts/flat_timing.py --clock-levels`, thirteenth pass, 66902fd; open |
-| top port-register skew and clock slew | at most 47.05 ps (5% of the period); at most 60 ps | core_clk port skew 48.5 ps at FF (27 of 1,956 port registers, the link state's); clock slew 36.1 ps | top sign-off run, thirteenth pass, 66902fd; open |
+| top port-register skew and clock slew | at most 47.05 ps (5% of the period); at most 60 ps | core_clk port skew 48.5 ps at FF (27 of 1,956 port registers over, worst the link state's `link_pin[77]`); clock slew 36.1 ps | top sign-off run, thirteenth pass, 66902fd; open |
 | top slew, routed | at most 320 ps at SS | 2 pins over at SS, worst 332.3 ps (`_46842_/A`); none at TT or FF; no bank pin over | as above; open |
 | top routing and DRC | no marker | router 0 markers; DRC 0 on 580 of 2,898 windows | top sign-off run, thirteenth pass, 66902fd |
 | top LVS | every n-well tapped, no short | pass | as above |
